@@ -1,0 +1,581 @@
+Issue engine interface
+======================
+
+The issue engine ``issue_engine`` is the control half of one match-action
+processor. It holds ``CONTEXTS`` packet contexts (24 in this build) and the
+processor's program, and in every core cycle it chooses up to two match
+lookups and one action for the datapath east of it. This document gives what
+is seen at the ports and in the registers, fully enough to build a
+testbench from. Cycle numbers count rising edges of ``core_clk``. A signal
+"in cycle N" is the value that the receiving register samples at the end of
+cycle N.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Description
+   * - ``core_clk``
+     - in
+     - Core clock, 1.111 ns (900 MHz). Every port except ``ahb_*`` is
+       sampled or driven on its rising edge.
+   * - ``core_rst_n``
+     - in
+     - Core reset, active low. It may be asserted and released at any
+       time, asynchronously to ``core_clk``, and must stay low for at least
+       four ``core_clk`` cycles with the clock running. It is synchronized
+       inside with two registers, so it takes effect two or three cycles
+       after it falls and ends two or three cycles after it rises.
+   * - ``fabric_clk``
+     - in
+     - AHB-Lite clock ``HCLK``, 3.33 ns (300 MHz), asynchronous to
+       ``core_clk``.
+   * - ``ahb_hresetn``
+     - in
+     - AHB-Lite ``HRESETn``, active low, asserted and released
+       synchronously to ``fabric_clk``. It acts on the same edge as in the
+       bus master, with no synchronizer.
+   * - ``scan_en``
+     - in
+     - Scan shift enable. Held at 0 in functional mode.
+   * - ``scan_in[7:0]``
+     - in
+     - Scan chain inputs. Chain 7 holds the ``fabric_clk`` registers.
+   * - ``scan_out[7:0]``
+     - out
+     - Scan chain outputs. Tied low in the RTL and stitched in the layout.
+
+Packet distributor (west)
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Description
+   * - ``pd_admit_valid``
+     - in
+     - A packet waits for admission.
+   * - ``pd_admit_id[15:0]``
+     - in
+     - The packet's tag, returned with its admission and retirement.
+   * - ``pd_admit_ready``
+     - out
+     - The engine admits the packet in any cycle in which both
+       ``pd_admit_valid`` and ``pd_admit_ready`` are 1.
+
+Datapath (east)
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Description
+   * - ``dp_admit_valid``
+     - out
+     - One-cycle pulse, one cycle after the admission handshake.
+   * - ``dp_admit_context[4:0]``
+     - out
+     - The context that now holds the packet.
+   * - ``dp_admit_id[15:0]``
+     - out
+     - The packet's tag.
+   * - ``dp_match0_valid``, ``dp_match1_valid``
+     - out
+     - A match request on port 0 or 1. One-cycle pulse per request.
+   * - ``dp_match{0,1}_context[4:0]``
+     - out
+     - The context whose header vector the key is built from.
+   * - ``dp_match{0,1}_table[5:0]``
+     - out
+     - The table looked up.
+   * - ``dp_match{0,1}_target[7:0]``
+     - out
+     - The memory-cluster target, from the table's descriptor.
+   * - ``dp_match{0,1}_key_select[47:0]``
+     - out
+     - Eight 6-bit container numbers from which the key builder forms the
+       key, from the table's descriptor.
+   * - ``dp_action_valid``
+     - out
+     - An action word. One-cycle pulse per action.
+   * - ``dp_action_context[4:0]``
+     - out
+     - The context the action applies to.
+   * - ``dp_action_table[5:0]``
+     - out
+     - The table whose match result chose the action.
+   * - ``dp_action_word[511:0]``
+     - out
+     - The action word. Bits 63:0 are its write mask, one bit for each
+       container that the action writes. The datapath interprets the rest.
+   * - ``dp_done_valid``
+     - in
+     - The datapath has finished one action of a context.
+   * - ``dp_done_context[4:0]``
+     - in
+     - That context.
+   * - ``dp_retire_valid``
+     - out
+     - One-cycle pulse: the packet has finished its program and leaves.
+   * - ``dp_retire_context[4:0]``
+     - out
+     - The context that is freed.
+   * - ``dp_retire_id[15:0]``
+     - out
+     - The packet's tag, as it was admitted.
+
+Memory crossbar (north)
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Description
+   * - ``mx_result0_valid``, ``mx_result1_valid``
+     - in
+     - A match result on result port 0 or 1. Results come back in any
+       order, on either result port, whichever match port issued them.
+   * - ``mx_result{0,1}_context[4:0]``
+     - in
+     - The context of the match request.
+   * - ``mx_result{0,1}_table[5:0]``
+     - in
+     - The table of the match request.
+   * - ``mx_result{0,1}_action[2:0]``
+     - in
+     - The action that the lookup chose, one of the table's eight.
+   * - ``mx_frame_start``
+     - in
+     - One-cycle pulse that marks the crossbar frame. See
+       `Frame alignment`_.
+
+AHB-Lite program port (west)
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Description
+   * - ``ahb_hsel``
+     - in
+     - ``HSEL``
+   * - ``ahb_haddr[15:0]``
+     - in
+     - ``HADDR``, byte address within the engine's 64 KB window.
+   * - ``ahb_htrans[1:0]``
+     - in
+     - ``HTRANS``. NONSEQ and SEQ start a transfer, IDLE and BUSY don't.
+   * - ``ahb_hwrite``
+     - in
+     - ``HWRITE``
+   * - ``ahb_hsize[2:0]``
+     - in
+     - ``HSIZE``. Only 32-bit transfers (``3'b010``) are supported.
+   * - ``ahb_hwdata[31:0]``
+     - in
+     - ``HWDATA``
+   * - ``ahb_hready``
+     - in
+     - ``HREADY``, the bus's ready.
+   * - ``ahb_hrdata[31:0]``
+     - out
+     - ``HRDATA``
+   * - ``ahb_hreadyout``
+     - out
+     - ``HREADYOUT``
+   * - ``ahb_hresp``
+     - out
+     - ``HRESP``, 0 OKAY, 1 ERROR.
+
+Normal operation
+----------------
+
+Software loads the program over AHB-Lite while the engine is disabled: the
+frame length, the table mask, the slot table, the descriptors and the action
+words. It then sets ``CTRL.enable``. From then on the engine admits packets,
+issues their matches in the slots that the slot table gives, turns each match
+result into an action word, and retires each packet when its program is
+done.
+
+Admission
+~~~~~~~~~
+
+``pd_admit_ready`` is 1 while the engine is enabled, out of reset and drain,
+and has a free context. On a handshake the engine takes a free context (which
+one is its own choice), marks it valid, clears its scoreboard state and makes
+it the youngest context. ``dp_admit_valid`` pulses in the next cycle with the
+context and the tag, so the datapath can load the header vector into that
+context. A match request of the new context leaves at the earliest in the
+cycle after ``dp_admit_valid``, and two cycles later than that when no
+context was valid before, because the match path's clock is then stopped.
+
+Issue
+~~~~~
+
+The crossbar frame is ``FRAME_LENGTH`` cycles long (1 to 32). For each frame
+cycle ``f``, slot table entry ``f`` names at most one table for each match
+port. In the pick cycle of frame cycle ``f``, table ``T`` named for port
+``p`` issues for context ``c`` when all of these hold:
+
+* the engine is enabled and aligned to the frame (see `Frame alignment`_),
+* at least two match credits are free (see `Credits`_),
+* ``c`` is valid,
+* ``T`` is set in ``TABLE_MASK``,
+* ``T`` has not yet been issued for ``c``,
+* every table in the predecessor mask of ``T`` is complete for ``c``,
+* no container in the key-field mask of ``T`` is set in the pending-write
+  vector of ``c``.
+
+Among the contexts for which all of these hold, the oldest (the earliest
+admitted) issues. Each port has its own picker, so both ports may issue for
+the same context in one cycle (for different tables). When both ports name
+the same table in one slot entry, port 1 issues nothing for that entry.
+
+The request leaves on ``dp_match{p}_*`` in the cycle after the pick. The
+match request for frame cycle ``f`` is valid at the port in the cycle that
+the crossbar gives to frame cycle ``f``, as defined in `Frame alignment`_.
+
+Completion and pending writes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A table is complete for a context when its action word leaves on
+``dp_action_*``. On the clock edge that loads the action word into the
+output register (so that ``dp_action_valid`` is 1 in the next cycle), the
+scoreboard of that context
+
+* sets the table's completion bit,
+* ORs the action's write mask (bits 63:0 of the action word) into the
+  pending-write vector,
+* adds one to the outstanding-action count.
+
+A completion on ``dp_done_*`` subtracts one from the count. When the count
+reaches zero, the pending-write vector is cleared. A field is therefore
+released only when every action of its context has completed, not when the
+action that writes it has. Compilers must schedule with this rule: a table
+whose key reads a container that some action of the same packet writes is
+held until all issued actions of that packet are done.
+
+A pick sees every claim made by an action word that left in an earlier
+cycle: an action word that is valid at ``dp_action_*`` in cycle ``A`` is
+seen by the picks of cycle ``A`` onwards, whose requests leave from cycle
+``A + 1``. A completion at ``dp_done_*`` in cycle ``D`` is seen by the picks
+of cycle ``D + 2`` onwards, whose requests leave from cycle ``D + 3``. A match request and an action word of the same context that leave in
+the same cycle are ordered by the datapath: it builds the key from the header
+vector as it was before that action.
+
+When an action word leaves and a completion arrives for the same context in
+the same cycle, the count is unchanged and the write mask is ORed into the
+pending-write vector, which is not cleared.
+
+Retirement
+~~~~~~~~~~
+
+A context is done when every table in ``TABLE_MASK`` is complete and its
+outstanding count is zero. The engine then pulses ``dp_retire_valid`` with
+the context and the packet's tag, within four cycles, and frees the context.
+When several contexts are done at once they retire one per cycle, in an
+order that the engine chooses. A program's length is its residence, from the
+admission handshake to ``dp_retire_valid``. With 24 contexts the engine
+sustains one packet every 12 cycles for programs of up to 288 cycles of
+residence, which includes about five cycles of the engine's own: one from
+the handshake to the first possible pick, one to leave the pick, and three
+from the last completion to ``dp_retire_valid``.
+
+Action path
+~~~~~~~~~~~
+
+A result at ``mx_result{0,1}_*`` in cycle ``R`` reads action word
+``{table, action}`` of the action store. Without contention its action word
+is valid at ``dp_action_*`` in cycle ``R + 4``. The engine takes two results
+and gives one action a cycle. Results wait in a 32-entry queue in arrival
+order. Two results that arrive in the same cycle enter it port 0 first.
+While results wait, each extra result in front adds one cycle.
+
+Credits
+~~~~~~~
+
+The engine holds 32 match credits. A match request takes one when it is
+picked, and the credit comes back when the action word of its result leaves
+the engine. Picks happen only in a cycle that starts with at least two credits free,
+so the result queue never fills with results of the engine's own requests and the
+crossbar is never stalled.
+
+Frame alignment
+~~~~~~~~~~~~~~~
+
+The crossbar pulses ``mx_frame_start`` in cycle ``S`` once in every frame.
+The match requests of frame cycle 0 of that frame are valid at
+``dp_match{0,1}_*`` in cycle ``S + 4``, those of frame cycle ``f`` in cycle
+``S + 4 + f``. After a core reset and after ``CTRL.enable`` rises, nothing
+issues until the first ``mx_frame_start``. Once aligned, the engine expects
+``mx_frame_start`` exactly every ``FRAME_LENGTH`` cycles:
+
+* A pulse in any other cycle sets ``ERROR.frame_misaligned`` and realigns
+  the frame to the new pulse. Slot entries already read under the old
+  alignment are dropped, so no request of the old alignment leaves after
+  cycle ``S + 3``.
+* A frame whose pulse is missing sets ``ERROR.frame_missing``. The engine
+  keeps its alignment and goes on issuing.
+
+Stated latencies of the neighbours
+----------------------------------
+
+The engine relies on these limits. Its post-reset drain of 128 cycles is
+longer than either, so that no result or completion of a packet from before a
+core reset reaches a context admitted after it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Neighbour
+     - Limit
+   * - Memory crossbar
+     - Exactly one result for each match request, within 100 cycles of the
+       request at ``dp_match{p}_*``.
+   * - Datapath
+     - Exactly one completion for each action word, within 100 cycles of
+       ``dp_action_valid``.
+   * - Packet distributor
+     - Holds ``pd_admit_valid`` and ``pd_admit_id`` until the handshake.
+
+Checks on the neighbours
+------------------------
+
+The crossbar and the datapath are trusted but checked. Each case below sets a
+sticky bit in ``ERROR`` and has the outcome given.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+     - ERROR bit
+   * - Result whose context is 24 or above, or not valid
+     - Dropped at the input
+     - ``result_context``
+   * - Result that finds the queue full
+     - Dropped at the input
+     - ``result_overflow``
+   * - Result whose table is not issued, or already complete, for its
+       context, checked in the cycle after it arrives
+     - Goes through the queue and the store, but no action word leaves, no
+       scoreboard state changes and no credit returns
+     - ``result_unexpected``
+   * - Completion whose context is 24 or above, or whose count is zero
+     - Dropped
+     - ``done_unexpected``
+   * - ``mx_frame_start`` out of step
+     - Realigned
+     - ``frame_misaligned``
+   * - ``mx_frame_start`` missing
+     - Alignment kept
+     - ``frame_missing``
+
+A second result for the same issued table that arrives before the first
+one's action word has left passes the check, and both action words leave.
+The crossbar's one-result rule excludes this, and the check does not cover
+it. A completion judged against a count of zero is judged against the count
+before the edge, so it is dropped even if an action word of that context
+leaves in the same cycle.
+
+Results and completions that arrive during a core reset or the drain after
+it are ignored without an error.
+
+Registers
+---------
+
+The AHB-Lite port gives 32-bit access to the registers and the program
+memories. Every transfer must be a 32-bit word at an aligned address. Any
+other size, an unaligned address, an unmapped address or an access refused
+below ends with an ERROR response and has no effect. Reads of write-only
+positions and reserved bits return 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Description
+   * - ``0x0000``
+     - ``CTRL``
+     - RW
+     - 0
+     - Bit 0 ``enable``. Bit 1 ``read_copy``: the descriptor copy (0 or 1)
+       that reads of the descriptor space return.
+   * - ``0x0004``
+     - ``STATUS``
+     - RO
+     - --
+     - Bit 0 ``idle`` (no valid context, empty result queue, all 32 credits
+       free, no action in the pipeline). Bit 1 ``aligned``. Bits 12:8 the
+       number of valid contexts. Bits 21:16 the free credits.
+   * - ``0x0008``
+     - ``ERROR``
+     - RW1C
+     - 0
+     - Sticky error bits, each cleared by writing 1: bit 0
+       ``result_context``, bit 1 ``result_overflow``, bit 2
+       ``result_unexpected``, bit 3 ``done_unexpected``, bit 4
+       ``frame_misaligned``, bit 5 ``frame_missing``, bit 6
+       ``slot_conflict``.
+   * - ``0x000C``
+     - ``FRAME_LENGTH``
+     - RW, program
+     - 32
+     - Bits 5:0, the frame length in cycles, 1 to 32. A write of 0 or
+       above 32 gets an ERROR response.
+   * - ``0x0010``
+     - ``TABLE_MASK_LO``
+     - RW, program
+     - 0
+     - Tables 31 to 0 of the program.
+   * - ``0x0014``
+     - ``TABLE_MASK_HI``
+     - RW, program
+     - 0
+     - Tables 63 to 32 of the program.
+   * - ``0x0018``
+     - ``CONTEXTS``
+     - RO
+     - --
+     - The number of contexts of this build (24).
+   * - ``0x0100`` + 4 ``f``
+     - ``SLOT[f]``, ``f`` = 0 to 31
+     - RW, program
+     - valid bits 0
+     - Bits 5:0 the table of port 0, bit 6 its valid, bits 13:8 the table
+       of port 1, bit 14 its valid. An entry whose two valid tables are
+       equal is written and sets ``ERROR.slot_conflict``.
+   * - ``0x1000`` to ``0x17FC``
+     - descriptor space
+     - RW, program
+     - kept
+     - Table ``t`` at ``0x1000 + 32 t``, eight words, word ``i`` holding
+       bits ``32 i + 31`` to ``32 i``.
+   * - ``0x8000`` to ``0xFFFC``
+     - action space
+     - RW, program
+     - kept
+     - Action word ``w = 8 t + a`` (table ``t``, action ``a``) at
+       ``0x8000 + 64 w``, sixteen words, word ``i`` holding bits
+       ``32 i + 31`` to ``32 i``.
+
+Positions marked "program" can be written only while ``CTRL.enable`` is 0
+and ``STATUS.idle`` is 1. The descriptor and action spaces can be read only
+then too. Otherwise the access gets an ERROR response and has no effect.
+
+Descriptor layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 63:0
+     - Predecessor mask: tables that must be complete before this one
+       issues.
+   * - 127:64
+     - Key-field mask: containers that this table's key reads.
+   * - 175:128
+     - Key selectors, eight 6-bit container numbers, selector ``k`` in bits
+       ``128 + 6 k + 5`` to ``128 + 6 k``.
+   * - 183:176
+     - Memory-cluster target.
+   * - 255:184
+     - Not used by the engine. Stored and read back.
+
+Program memory writes are staged, because the memories have no bit mask.
+The engine has one 256-bit staging register. A write to any word of the
+descriptor or action space stores its data at that word's position in the
+staging register. A write to the last word of a memory row commits the row:
+word 7 of a descriptor writes all 256 bits to both descriptor copies, and
+word 3, 7, 11 or 15 of an action word writes that word's 128-bit slice
+(words 0 to 3, 4 to 7, 8 to 11 or 12 to 15). The other words of the row come
+from the staging register as it stands, so software writes a row's words in
+ascending order. Reads return the memory's content, never the staging
+register.
+
+Resets
+------
+
+Core reset alone
+~~~~~~~~~~~~~~~~
+
+While ``core_rst_n`` is low, and for 128 cycles after the synchronized
+reset ends (the drain), ``pd_admit_ready`` is 0 and results and completions
+are ignored. The core reset clears every context, the result queue and the
+action pipeline, the credits (to 32), ``CTRL``, ``ERROR``, ``FRAME_LENGTH``
+(to 32), ``TABLE_MASK``, the slot table's valid bits and the frame
+alignment. The descriptor and action memories keep their contents, and so do
+the slot table's table numbers. No output pulses while in reset:
+``dp_admit_valid``, ``dp_match{0,1}_valid``, ``dp_action_valid`` and
+``dp_retire_valid`` are 0 from the third cycle after ``core_rst_n`` falls
+until the reset ends, and stay 0 through the drain except as set up by
+software afterwards.
+
+An AHB access that reaches the core while it is in reset or draining gets an
+ERROR response and has no effect. An access that the core was executing when
+the reset came gets an ERROR response, and may or may not have taken effect.
+The AHB side needs no reset of its own for this.
+
+AHB reset alone
+~~~~~~~~~~~~~~~
+
+``ahb_hresetn`` clears only the AHB-facing state of the slave: the transfer
+in progress and the response state. The core side and the engine go on
+undisturbed. A transfer in flight when the reset comes is lost to the bus
+master, and the core completes its command whole or not at all. The slave
+takes a new transfer in the first cycle after ``ahb_hresetn`` rises (its
+``HREADYOUT`` is 1 in reset). It holds that transfer's data phase until the
+request of the lost transfer has been answered and its acknowledge has been
+low for four ``fabric_clk`` cycles, then carries it out.
+
+AHB timing
+~~~~~~~~~~
+
+A transfer is accepted in its address phase (``HREADYOUT`` is 1 then). The
+data phase holds ``HREADYOUT`` at 0 while the command crosses to the core and
+the response crosses back, about 12 to 20 ``fabric_clk`` cycles. An ERROR
+response takes the usual two cycles.
+
+Meetings on one resource
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Match request and action word of one context in one cycle
+     - The datapath builds the key before applying the action.
+   * - Both match ports pick one context
+     - Allowed, for different tables. Both issue.
+   * - Both slot entries name one table
+     - Port 1 issues nothing for that entry.
+   * - Two results in one cycle
+     - Both enter the queue, port 0 first.
+   * - Action word and completion of one context in one edge
+     - Count unchanged, write mask ORed in, pending-write vector kept.
+   * - Program write during traffic
+     - Refused with an ERROR response.
+   * - Admission and retirement of one context in one cycle
+     - Cannot happen: a context is free from the cycle after its
+       ``dp_retire_valid`` is driven.
+   * - Access in the first cycle after ``ahb_hresetn`` rises
+     - Taken, and completed after the held request clears.
+   * - Admission in the first cycle after the drain
+     - ``pd_admit_ready`` rises in that cycle; the handshake is taken.
