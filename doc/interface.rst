@@ -474,7 +474,8 @@ positions and reserved bits return 0.
        ``0x8000 + 64 w``, sixteen words, word ``i`` holding bits
        ``32 i + 31`` to ``32 i``.
 
-Positions marked "program" can be written only while ``CTRL.enable`` is 0
+Writes to ``STATUS`` and ``CONTEXTS`` get an OKAY response and have no
+effect. Positions marked "program" can be written only while ``CTRL.enable`` is 0
 and ``STATUS.idle`` is 1. The descriptor and action spaces can be read only
 then too. Otherwise the access gets an ERROR response and has no effect.
 
@@ -499,9 +500,9 @@ Descriptor layout:
      - Not used by the engine. Stored and read back.
 
 Program memory writes are staged, because the memories have no bit mask.
-The engine has one 256-bit staging register. A write to any word of the
-descriptor or action space stores its data at that word's position in the
-staging register. A write to the last word of a memory row commits the row:
+The engine has one 256-bit staging register of eight words. A write to
+word ``i`` of a descriptor or of an action word stores its data in staging
+word ``i mod 8``. A write to the last word of a memory row commits the row:
 word 7 of a descriptor writes all 256 bits to both descriptor copies, and
 word 3, 7, 11 or 15 of an action word writes that word's 128-bit slice
 (words 0 to 3, 4 to 7, 8 to 11 or 12 to 15). The other words of the row come
@@ -536,20 +537,21 @@ AHB reset alone
 ~~~~~~~~~~~~~~~
 
 ``ahb_hresetn`` clears only the AHB-facing state of the slave: the transfer
-in progress and the response state. The core side and the engine go on
-undisturbed. A transfer in flight when the reset comes is lost to the bus
-master, and the core completes its command whole or not at all. The slave
-takes a new transfer in the first cycle after ``ahb_hresetn`` rises (its
-``HREADYOUT`` is 1 in reset). It holds that transfer's data phase until the
-request of the lost transfer has been answered and its acknowledge has been
-low for four ``fabric_clk`` cycles, then carries it out.
+in progress, its request to the core and the response state. The core side
+and the engine go on undisturbed. A transfer in flight when the reset comes
+is lost to the bus master. Its request is withdrawn, and the core carries out
+the command whole or not at all. The slave takes a new transfer in the first
+cycle after ``ahb_hresetn`` rises (its ``HREADYOUT`` is 1 in reset). It holds
+that transfer's data phase until its synchronized acknowledge has been low
+for four ``fabric_clk`` cycles, which covers any command that the core was
+still carrying out, then carries the new transfer out.
 
 AHB timing
 ~~~~~~~~~~
 
 A transfer is accepted in its address phase (``HREADYOUT`` is 1 then). The
 data phase holds ``HREADYOUT`` at 0 while the command crosses to the core and
-the response crosses back, about 12 to 20 ``fabric_clk`` cycles. An ERROR
+the response crosses back, about 8 to 10 ``fabric_clk`` cycles. An ERROR
 response takes the usual two cycles.
 
 Meetings on one resource

@@ -1,0 +1,211 @@
+Integration notes
+=================
+
+The issue engine is placed 48 times in the switch, once in each of the
+twelve match-action processors of each of the four pipelines. Every copy is
+the same hard block with the same views. It sits between the datapath on its
+east edge, the memory crossbar on its north edge, and the packet distributor
+and the AHB-Lite fabric on its west edge. The ports, registers and rules are
+given in :doc:`interface`, and the floorplan and pin edges in
+:doc:`specification`.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 56
+
+   * - Clock
+     - Period
+     - Pin edge
+     - Source
+   * - ``core_clk``
+     - 1.111 ns
+     - south
+     - The pipeline's core clock, which also clocks the datapath and the
+       crossbar ports that face the block.
+   * - ``fabric_clk``
+     - 3.33 ns
+     - west
+     - The ``HCLK`` of the AHB-Lite fabric that loads the program.
+       Asynchronous to ``core_clk``.
+
+In scan shift both clocks run at 10 ns (100 MHz) with ``scan_en`` at 1.
+
+Resets
+------
+
+``core_rst_n`` may be asserted and released at any time, asynchronously to
+``core_clk``. Hold it low for at least four ``core_clk`` cycles with the clock
+running. It acts two or three cycles after each edge. When the synchronized
+reset ends, the core drains for 128 cycles. Through reset and drain
+``pd_admit_ready`` is 0, results and completions are ignored, and every AHB
+access gets an ERROR response. Software can poll ``STATUS`` until it answers
+OKAY, then load the program and set ``CTRL.enable``. The descriptor and
+action memories keep their contents through a core reset, so after a core
+reset alone only the registers need loading again.
+
+``ahb_hresetn`` is the fabric's ``HRESETn``. Assert and release it
+synchronously to ``fabric_clk``, on the same edge as for the bus master,
+because the block uses it without a synchronizer. It clears only the slave's
+bus-facing state.
+
+The two resets need no order between them. Either may come alone, in the
+middle of traffic, and the block behaves as :doc:`interface` states.
+
+Neighbours
+----------
+
+The block relies on the latency limits and orderings in :doc:`interface`
+(sections *Stated latencies of the neighbours*, *Frame alignment* and
+*Completion and pending writes*). In short:
+
+* The crossbar returns exactly one result for each match request, within
+  100 cycles. It pulses ``mx_frame_start`` once per frame, four cycles ahead
+  of the frame's first request at ``dp_match{0,1}_*``.
+* The datapath returns exactly one completion for each action word, within
+  100 cycles. When a match request and an action word of one context leave
+  in the same cycle, it builds the key from the header vector as it was
+  before that action.
+* The packet distributor holds ``pd_admit_valid`` and ``pd_admit_id``
+  until the handshake.
+
+The 128-cycle drain covers the two 100-cycle limits. A neighbour that can
+take longer breaks the core reset.
+
+Compiler contract
+-----------------
+
+The program that the compiler writes must respect these rules.
+
+* A field is released only when every issued action of its packet has
+  completed, not when the action that writes it has (DR-10 in
+  :doc:`design_review`). A table whose key reads a container that another
+  action of the same packet writes is held until all of that packet's
+  issued actions are done. Schedule with this rule.
+* ``FRAME_LENGTH`` equals the crossbar's frame, and no slot entry names the
+  same table for both ports.
+* At one packet every 12 cycles with 24 contexts, a program's residence
+  from admission to retirement is at most 288 cycles, including about five
+  cycles of the engine's own.
+* Every table applied ends in one action word, and the engine gives one
+  action word a cycle. At one packet every 12 cycles a program can therefore
+  apply at most 12 tables per packet on average.
+
+Port timing
+-----------
+
+The budgets below are the delay outside the block. For an input it runs from
+the clock edge to the block's pin, and for an output from the pin to the
+capture at the neighbour, setup included. Both are counted from the mean
+clock arrival at the block's port registers. When you build the chip's clock
+tree, either balance the neighbours' registers to that arrival or take the
+difference out of the budget. The minimum delay outside is 0, so the block
+needs no hold margin from the chip at its ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 14 20 26
+
+   * - Neighbour
+     - Ports
+     - Budget
+     - Clock less uncertainty
+     - Left inside the block
+   * - Datapath
+     - ``dp_*``
+     - 444 ps
+     - 1,078 ps
+     - 634 ps
+   * - Memory crossbar
+     - ``mx_*``
+     - 611 ps
+     - 1,078 ps
+     - 467 ps
+   * - Packet distributor
+     - ``pd_*``
+     - 555 ps
+     - 1,078 ps
+     - 523 ps
+   * - AHB-Lite
+     - ``ahb_*``
+     - 1.5 ns
+     - 3,230 ps
+     - 1,730 ps
+
+The block's timing assumes a ``BUFx2_ASAP7_75t_R`` driving every input and a
+load of 4 fF on every output. In scan shift every port has a budget of 4 ns.
+
+Hand-off views
+--------------
+
+The Makefile writes the hand-off views to ``build/handoff/``. Each file
+below is named relative to that folder.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 34 44
+
+   * - View
+     - File
+     - Use
+   * - Layout
+     - ``issue_engine.gds``
+     - Merged into the chip's GDS.
+   * - Abstract
+     - ``issue_engine.lef``
+     - Placement and routing at the chip level.
+   * - Timing models
+     - ``issue_engine_SS.lib``, ``issue_engine_TT.lib``,
+       ``issue_engine_FF.lib``
+     - Chip timing at each corner.
+   * - Netlist
+     - ``issue_engine.v``
+     - Chip netlist, LVS and gate-level simulation.
+   * - Parasitics
+     - ``issue_engine.spef``
+     - Flat timing of the chip through the block.
+   * - Constraints
+     - ``issue_engine.sdc``
+     - The block's clocks, port budgets and modes.
+
+The kit set-up (``make kit``) goes with the views. Run it in the chip's flow
+too, so that the chip builds its macro lists without the withdrawn
+``fakeram7_256x256``. The macro views have
+typical Liberty only, so the macro timing in the SS and FF models is an
+estimate.
+
+Power and IR drop
+-----------------
+
+The block's supply pins are on M9. Its static drop is at most 2.5% per rail
+(16 mV at 0.63 V), measured from feed points on M9 at the 50 um bump grid.
+The chip's own drop, from the bumps to the block's M9 pins, adds to it. A
+chip that adds its own drop must therefore share its budget between the
+levels and leave 2.5% of each rail to the block. The IR analysis counts 3 mW for each of the ten macros, 48 mA
+per rail, most of it under the action array in the north-east corner.
+
+Scan
+----
+
+The block has eight scan chains on ``scan_in[7:0]`` and ``scan_out[7:0]``
+with ``scan_en``. Chains 0 to 6 hold the ``core_clk`` flops, about 1,400
+each, and chain 7 holds only the ``fabric_clk`` flops, about 110 (both
+estimates). Shift runs at 100 MHz on both clocks, so one load takes about
+14 us. Every clock gate is open while ``scan_en`` is 1. Hold ``scan_en`` at
+0 in functional mode.
+
+What the block does not do
+--------------------------
+
+* It holds no header vector, builds no keys and runs no ALUs. The datapath
+  does.
+* It performs no lookups. The crossbar does, and the block does not retry
+  or time out a lookup.
+* It does not accept program writes while it is enabled or busy.
+* Its AHB-Lite port takes only 32-bit aligned transfers and has no
+  ``HBURST`` or ``HPROT`` inputs.
+* Its memories have no ECC, parity or built-in self-test, and no
+  retention or power switching.
+* It has no scan compression. The chains are plain shift chains.
