@@ -275,9 +275,11 @@ of cycle ``D + 2`` onwards, whose requests leave from cycle ``D + 3``. A match r
 the same cycle are ordered by the datapath: it builds the key from the header
 vector as it was before that action.
 
-When an action word leaves and a completion arrives for the same context in
-the same cycle, the count is unchanged and the write mask is ORed into the
-pending-write vector, which is not cleared.
+A completion at ``dp_done_*`` in cycle ``D`` counts on the edge that ends
+cycle ``D + 1``, which is the edge that loads an action word valid at
+``dp_action_*`` in cycle ``D + 2``. When an action word and a completion of
+the same context count on one edge, the count is unchanged and the write
+mask is ORed into the pending-write vector, which is not cleared.
 
 Retirement
 ~~~~~~~~~~
@@ -286,7 +288,8 @@ A context is done when every table in ``TABLE_MASK`` is complete and its
 outstanding count is zero. The engine then pulses ``dp_retire_valid`` with
 the context and the packet's tag, within four cycles, and frees the context.
 When several contexts are done at once they retire one per cycle, in an
-order that the engine chooses. A program's length is its residence, from the
+order that the engine chooses (this build takes the lowest context first).
+The engine also chooses which free context to admit into. A program's length is its residence, from the
 admission handshake to ``dp_retire_valid``. With 24 contexts the engine
 sustains one packet every 12 cycles for programs of up to 288 cycles of
 residence, which includes about five cycles of the engine's own: one from
@@ -570,7 +573,8 @@ Meetings on one resource
      - Port 1 issues nothing for that entry.
    * - Two results in one cycle
      - Both enter the queue, port 0 first.
-   * - Action word and completion of one context in one edge
+   * - Action word (valid in cycle ``D + 2``) and completion (in cycle
+       ``D``) of one context, which count on one edge
      - Count unchanged, write mask ORed in, pending-write vector kept.
    * - Program write during traffic
      - Refused with an ERROR response.
