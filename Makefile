@@ -1,0 +1,122 @@
+# Issue engine build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DEFAULT_GOAL := help
+.DELETE_ON_ERROR:
+
+TOP := issue_engine
+CONTEXTS ?= 24
+DESIGN := design.json
+SDC := constraints/func.sdc
+SDC_FILES := constraints/func.sdc constraints/shift.sdc constraints/issue_engine.sdc
+SIGNOFF_CONFIG := signoff/issue_engine.toml
+
+KIT_DIR := build/kit
+SYNTH_DIR := build/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
+EQUIV_DIR := $(SYNTH_DIR)/equiv
+EARLY_DIR := build/signoff/early
+STAMP := build/stamp
+
+include tools/tools.mk
+
+# Sources from the design description
+design_field = $(if $(wildcard $(DESIGN)),$(shell python3 -c 'import json, sys; print(" ".join($(1)))' <$(DESIGN)))
+RTL_FILES := $(call design_field,json.load(sys.stdin)["files"])
+RTL_INCLUDES := $(call design_field,json.load(sys.stdin)["inc"] or [])
+CLOCKS := $(call design_field,c["port"] for c in json.load(sys.stdin)["clocks"])
+
+# Write a stamp that holds the hash of files and settings, and touch it only when the hash changes.
+# Stages depend on stamps, so a file whose date changes but whose content does not redoes nothing.
+define content_stamp
+@mkdir -p $(@D)
+@{ sha256sum $(1) && echo '$(2)'; } | sha256sum >$@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $(@F) changed"; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# Kit set-up
+KIT_SOURCES := scripts/kit.sh $(wildcard $(FLOW_HOME)/platforms/asap7/lef/fake*.lef $(FLOW_HOME)/platforms/asap7/lib/NLDM/fake*.lib)
+
+$(STAMP)/kit.sha: FORCE
+	$(call content_stamp,$(KIT_SOURCES),$(KIT_DIR))
+
+$(KIT_DIR)/kit.mk: $(STAMP)/kit.sha
+	bash scripts/kit.sh $(KIT_DIR)
+
+.PHONY: kit
+kit: $(KIT_DIR)/kit.mk
+
+# Synthesis
+SYNTH_SETTINGS := $(TOP) CONTEXTS=$(CONTEXTS) $(SYNTH_VTS) $(SYNTH_LEF_TAGS) $(SYNTH_CLOCK_GATE) $(RTL_INCLUDES)
+
+$(STAMP)/synth.sha: $(KIT_DIR)/kit.mk FORCE
+	@test -f $(DESIGN) || { echo "synth: $(DESIGN) is missing"; exit 1; }
+	@test -n "$(RTL_FILES)" || { echo "synth: $(DESIGN) lists no files"; exit 1; }
+	$(call content_stamp,$(DESIGN) $(RTL_FILES) $(SDC_FILES) $(SYNTH_TOOL_FILES) $(SS_CELL_LIBS) $$(cat $(KIT_DIR)/macro_lib.txt $(KIT_DIR)/macro_lef.txt),$(SYNTH_SETTINGS))
+
+$(SYNTH_NETLIST): $(STAMP)/synth.sha
+	@rm -rf $(SYNTH_DIR)/stages
+	@mkdir -p $(SYNTH_DIR)
+	@printf '%s\n' $(RTL_FILES) >$(SYNTH_DIR)/rtl.f
+	@echo "synth: $(TOP) at CONTEXTS=$(CONTEXTS) on $(THREADS) threads"
+	@$(call run_synth,$(TOP),$(SYNTH_DIR)/rtl.f,$(SYNTH_DIR),$(SDC))
+	@grep -E '^(cells|registers|area|worst slack|total negative slack)' $(SYNTH_DIR)/results.rpt
+
+.PHONY: synth
+synth: $(SYNTH_NETLIST)
+
+# Equivalence of the synthesized netlist with the RTL
+$(STAMP)/equiv.sha: $(SYNTH_NETLIST) FORCE
+	$(call content_stamp,$(SYNTH_NETLIST) $(DESIGN) $(RTL_FILES) $(EQUIV_TOOL_FILES),$(TOP) CONTEXTS=$(CONTEXTS) $(CLOCKS) $(EQUIV_GOLDEN_X))
+
+$(EQUIV_DIR)/pass: $(STAMP)/equiv.sha
+	@rm -f $@
+	@$(call run_equiv,$(TOP),$(SYNTH_DIR)/rtl.f,$(SYNTH_NETLIST),$(SYNTH_DIR)/stages,$(EQUIV_DIR))
+	@touch $@
+
+.PHONY: equiv
+equiv: $(EQUIV_DIR)/pass
+
+# Project checks on the synthesized netlist
+.PHONY: check-synth
+check-synth: $(SYNTH_NETLIST)
+	@status=0; \
+	bash scripts/check_withdrawn.sh $(SYNTH_NETLIST) || status=1; \
+	python3 scripts/check_size.py $(SYNTH_NETLIST) || status=1; \
+	python3 scripts/check_vt.py $(SYNTH_NETLIST) || status=1; \
+	python3 scripts/check_gating.py $(SYNTH_NETLIST) || status=1; \
+	exit $$status
+
+# Show that each check fails on a bad input
+.PHONY: test-checks
+test-checks:
+	@for check in "bash scripts/check_withdrawn.sh tests/cases/withdrawn_sram.v" \
+	              "python3 scripts/check_size.py tests/cases/withdrawn_sram.v" \
+	              "python3 scripts/check_vt.py tests/cases/slvt_heavy.v" \
+	              "python3 scripts/check_gating.py tests/cases/ungated_flops.v"; do \
+	    echo "test-checks: $$check must fail"; \
+	    if $$check; then echo "test-checks: FAIL, it passed"; exit 1; fi; \
+	done; \
+	echo "test-checks: every check failed on its bad input"
+
+# Constraints and taps before routing, on the synthesized netlist
+.PHONY: early
+early: $(SYNTH_NETLIST)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(SYNTH_NETLIST) --out $(EARLY_DIR)
+
+# Simulation, layout and protocol models
+include $(wildcard tb/tb.mk flow/flow.mk model/model.mk)
+
+.PHONY: help
+help:
+	@echo "make kit          macro lists without the withdrawn SRAM, in $(KIT_DIR)"
+	@echo "make synth        synthesis at CONTEXTS=$(CONTEXTS), netlist in $(SYNTH_NETLIST)"
+	@echo "make equiv        equivalence of the synthesized netlist with the RTL"
+	@echo "make check-synth  size, macro, withdrawn-shape, SLVT and gating checks on the netlist"
+	@echo "make test-checks  each of those checks failing on a bad input"
+	@echo "make early        sign-off's constraint checks on the synthesized netlist"
+	@echo "Stages are redone when the content of their inputs changes. Tools are called as tools/tools.mk says."

@@ -1,0 +1,57 @@
+include = "signoff/issue_engine.limits.toml"
+design = "design.json"
+
+# Synthesis netlist and final layout
+[files]
+synth = "build/synth/issue_engine.v"
+def = "build/layout/final.def"
+gds = "build/layout/final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# SRAMs with the project's own models
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["models/fakeram7_64x256.v"]
+
+# Scan added in layout
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the chains are stitched after global placement, and the RTL ties the scan outputs low"
+
+# Core reset
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n"]
+modes = ["shift"]
+reason = "in scan shift the reset synchronizer's registers are chain cells, and the reset is held inactive by the tester"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+modes = ["func"]
+reason = "asynchronous at the port, taken only by the two-register reset synchronizer"
+
+# AHB handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_slave.req_q*", "u_prog_loader.ack_q*"]
+reason = "four-phase request and acknowledge, each through a two-register sync_cell"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_slave.cmd_write_q*", "u_ahb_slave.cmd_addr_q*", "u_ahb_slave.cmd_wdata_q*", "u_prog_loader.rsp_rdata_q*", "u_prog_loader.rsp_error_q*"]
+reason = "command and response are held stable from before the request rises until the acknowledge falls"
