@@ -2,7 +2,7 @@ Issue engine interface
 ======================
 
 The issue engine ``issue_engine`` is the control half of one match-action
-processor. It holds ``CONTEXTS`` packet contexts (24 in this build) and the
+processor. It holds ``CONTEXTS`` packet contexts (32 in this build, from 16 to 32 by the parameter) and the
 processor's program, and in every core cycle it chooses up to two match
 lookups and one action for the datapath east of it. This document gives what
 is seen at the ports and in the registers, fully enough to build a
@@ -230,7 +230,7 @@ port. In the pick cycle of frame cycle ``f``, table ``T`` named for port
 ``p`` issues for context ``c`` when all of these hold:
 
 * the engine is enabled and aligned to the frame (see `Frame alignment`_),
-* at least two match credits are free (see `Credits`_),
+* enough match credits are free (see `Credits`_),
 * ``c`` is valid,
 * ``T`` is set in ``TABLE_MASK``,
 * ``T`` has not yet been issued for ``c``,
@@ -290,9 +290,9 @@ the context and the packet's tag, within four cycles, and frees the context.
 When several contexts are done at once they retire one per cycle, in an
 order that the engine chooses (this build takes the lowest context first).
 The engine also chooses which free context to admit into. A program's length is its residence, from the
-admission handshake to ``dp_retire_valid``. With 24 contexts the engine
-sustains one packet every 12 cycles for programs of up to 288 cycles of
-residence, which includes about five cycles of the engine's own: one from
+admission handshake to ``dp_retire_valid``. With 32 contexts the engine
+sustains one packet every 12 cycles for programs of up to 384 cycles of
+residence, and with 24 contexts up to 288 cycles, which includes about five cycles of the engine's own: one from
 the handshake to the first possible pick, one to leave the pick, and three
 from the last completion to ``dp_retire_valid``.
 
@@ -309,11 +309,13 @@ While results wait, each extra result in front adds one cycle.
 Credits
 ~~~~~~~
 
-The engine holds 32 match credits. A match request takes one when it is
-picked, and the credit comes back when the action word of its result leaves
-the engine. Picks happen only in a cycle that starts with at least two credits free,
-so the result queue never fills with results of the engine's own requests and the
-crossbar is never stalled.
+The engine holds 32 match credits. A match request takes one, and the
+credit comes back when the action word of its result leaves the engine. The
+free-credit count drops on the edge after the pick cycle, one cycle late, so
+a pick happens only in a cycle that starts with at least four free credits
+by that count, which covers the picks of the cycle before. At most 32
+matches are ever in flight, the result queue never fills with results of the
+engine's own requests, and the crossbar is never stalled.
 
 Frame alignment
 ~~~~~~~~~~~~~~~
@@ -365,7 +367,7 @@ sticky bit in ``ERROR`` and has the outcome given.
    * - Case
      - Outcome
      - ERROR bit
-   * - Result whose context is 24 or above, or not valid
+   * - Result whose context is ``CONTEXTS`` or above, or not valid
      - Dropped at the input
      - ``result_context``
    * - Result that finds the queue full
@@ -376,7 +378,7 @@ sticky bit in ``ERROR`` and has the outcome given.
      - Goes through the queue and the store, but no action word leaves, no
        scoreboard state changes and no credit returns
      - ``result_unexpected``
-   * - Completion whose context is 24 or above, or whose count is zero
+   * - Completion whose context is ``CONTEXTS`` or above, or whose count is zero
      - Dropped
      - ``done_unexpected``
    * - ``mx_frame_start`` out of step
@@ -424,8 +426,9 @@ positions and reserved bits return 0.
      - RO
      - --
      - Bit 0 ``idle`` (no valid context, empty result queue, all 32 credits
-       free, no action in the pipeline). Bit 1 ``aligned``. Bits 12:8 the
-       number of valid contexts. Bits 21:16 the free credits.
+       free, no action in the pipeline). Bit 1 ``aligned``. Bits 13:8 the
+       number of valid contexts, as counted one cycle before the read.
+       Bits 21:16 the free credits.
    * - ``0x0008``
      - ``ERROR``
      - RW1C
@@ -455,7 +458,7 @@ positions and reserved bits return 0.
      - ``CONTEXTS``
      - RO
      - --
-     - The number of contexts of this build (24).
+     - The number of contexts of this build (32).
    * - ``0x0100`` + 4 ``f``
      - ``SLOT[f]``, ``f`` = 0 to 31
      - RW, program
