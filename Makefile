@@ -6,7 +6,7 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 
 TOP := issue_engine
-CONTEXTS ?= 24
+CONTEXTS ?= $(shell sed -n "s/.*parameter int CONTEXTS *= *\([0-9]*\).*/\1/p" rtl/issue_engine.sv | head -1)
 DESIGN := design.json
 SDC := constraints/func.sdc
 SDC_FILES := constraints/func.sdc constraints/shift.sdc constraints/issue_engine.sdc
