@@ -58,3 +58,7 @@ SIGNOFF := signoff
 # Targets under the tools' own names
 .PHONY: eqcheck
 eqcheck: equiv
+
+# Gate-level simulation for the project's own scripts
+GATE_SIM := tools/gate_sim.sh
+PNR_SHELL := laypnr
