@@ -108,6 +108,11 @@ test-checks:
 early: $(SYNTH_NETLIST)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(SYNTH_NETLIST) --out $(EARLY_DIR)
 
+# Project sign-off scripts
+.PHONY: signoff-scripts
+signoff-scripts:
+	GATE_SIM=$(GATE_SIM) PNR_SHELL=$(PNR_SHELL) bash scripts/signoff_scripts.sh
+
 # Simulation, layout and protocol models
 include $(wildcard tb/tb.mk flow/flow.mk model/model.mk)
 
