@@ -1,42 +1,44 @@
 // Action word store and output
 
-module action_store (
-  input  logic         clk,
-  input  logic         rst,
-  input  logic         scan_en,
-  output logic         action_clk,
+module action_store #(
+  parameter int CONTEXTS = 32,
+  parameter int COPIES = (CONTEXTS + 5) / 6
+) (
+  input  logic                      clk,
+  input  logic                      rst,
+  input  logic                      scan_en,
+  output logic                      action_clk,
 
-  input  logic         queue_busy,
-  input  logic         head_valid,
-  input  logic [4:0]   head_context,
-  input  logic [5:0]   head_table,
-  input  logic [2:0]   head_action,
-  input  logic         head_marked,
+  input  logic                      queue_busy,
+  input  logic                      head_valid,
+  input  logic [4:0]                head_context,
+  input  logic [5:0]                head_table,
+  input  logic                      head_marked,
+  input  logic [1:0]                head_read,
+  input  logic [1:0][7:0]           head_address,
 
-  input  logic         act_req,
-  input  logic         act_we,
-  input  logic [8:0]   act_addr,
-  input  logic [1:0]   act_slice,
-  input  logic [127:0] act_wdata,
-  output logic [511:0] act_rdata,
+  input  logic                      act_req,
+  input  logic                      act_we,
+  input  logic [8:0]                act_addr,
+  input  logic [1:0]                act_slice,
+  input  logic [127:0]              act_wdata,
+  output logic [511:0]              act_rdata,
 
-  output logic         dp_action_valid,
-  output logic [4:0]   dp_action_context,
-  output logic [5:0]   dp_action_table,
-  output logic [511:0] dp_action_word,
+  output logic                      dp_action_valid,
+  output logic [4:0]                dp_action_context,
+  output logic [5:0]                dp_action_table,
+  output logic [511:0]              dp_action_word,
 
-  output logic         cpl_valid,
-  output logic [4:0]   cpl_context,
-  output logic [5:0]   cpl_table,
-  output logic [63:0]  cpl_wmask,
-  output logic         credit_return,
-  output logic         err_result_unexpected,
-  output logic         store_empty
+  output logic [CONTEXTS-1:0]       cpl_hit,
+  output logic [63:0]               cpl_table_onehot,
+  output logic [COPIES-1:0][63:0]   cpl_wmask,
+  output logic                      credit_return,
+  output logic                      err_result_unexpected,
+  output logic                      store_empty
 );
 
   logic           action_gate_en;
 
-  logic [7:0]     macro_addr;
   logic [127:0]   macro_rdata [2][4];
   logic [511:0]   bank_word [2];
   logic [511:0]   read_word;
@@ -53,6 +55,8 @@ module action_store (
   logic [5:0]     channel_table_q;
   logic [511:0]   channel_word_q;
   logic           channel_send;
+  logic           read_send;
+  logic           return_q;
 
   logic           out_valid_q;
   logic [4:0]     out_context_q;
@@ -71,22 +75,20 @@ module action_store (
     .gated_clk (action_clk)
   );
 
-  // Share the address pins between the head and the loader
-  // The macros register the address themselves, so the head drives them
-  // with no flop in between.
-  assign macro_addr = act_req ? act_addr[7:0] : {head_table[4:0], head_action};
-
   for (genvar b = 0; b < 2; b++) begin : g_bank
     for (genvar s = 0; s < 4; s++) begin : g_slice
-      logic head_read;
-      logic loader_access;
+      logic       loader_access;
+      logic [7:0] macro_addr;
 
-      assign head_read = head_valid & (head_table[5] == b[0]);
+      // Share the address pins between the head and the loader
+      // The macros register the address themselves, so the head copy of
+      // this bank drives them with no flop in between.
+      assign macro_addr = act_req ? act_addr[7:0] : head_address[b];
       assign loader_access = act_req & (act_addr[8] == b[0]) & (!act_we | (act_slice == s[1:0]));
 
       sram_256x128 u_sram (
         .clk   (clk),
-        .ce    (head_read | loader_access),
+        .ce    (head_read[b] | loader_access),
         .we    (act_we & act_req),
         .addr  (macro_addr),
         .wdata (act_wdata),
@@ -152,14 +154,37 @@ module action_store (
     end
   end
 
+  // Decode the completion for the scoreboard, one mask copy for each six contexts
+  // The one-hot context carries the valid, so that no single flop fans out
+  // to every context row.
+  assign read_send = read_valid_q & !read_marked_q;
+
+  always_ff @(posedge action_clk) begin
+    if (rst) begin
+      cpl_hit <= '0;
+      return_q <= 1'b0;
+    end
+    else begin
+      return_q <= read_send;
+      for (int c = 0; c < CONTEXTS; c++) begin
+        cpl_hit[c] <= read_send && (read_context_q == 5'(c));
+      end
+    end
+  end
+
+  always_ff @(posedge action_clk) begin
+    if (read_send) begin
+      cpl_table_onehot <= 64'd1 << read_table_q;
+      for (int k = 0; k < COPIES; k++) begin
+        cpl_wmask[k] <= read_word[63:0];
+      end
+    end
+  end
+
   // Complete the action, or suppress a marked one
   assign channel_send = channel_valid_q & !channel_marked_q;
 
-  assign cpl_valid = channel_send;
-  assign cpl_context = channel_context_q;
-  assign cpl_table = channel_table_q;
-  assign cpl_wmask = channel_word_q[63:0];
-  assign credit_return = channel_send;
+  assign credit_return = return_q;
   assign err_result_unexpected = channel_valid_q & channel_marked_q;
 
   // Load the output register

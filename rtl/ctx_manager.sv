@@ -1,7 +1,7 @@
 // Packet context manager
 
 module ctx_manager #(
-  parameter int CONTEXTS = 24
+  parameter int CONTEXTS = 32
 ) (
   input  logic                              clk,
   input  logic                              rst,
@@ -37,18 +37,26 @@ module ctx_manager #(
   logic [CONTEXTS-1:0]        admit;
   logic [CONTEXTS-1:0]        retire;
   logic [CONTEXTS-1:0]        retire_candidates;
+  logic [CONTEXTS-1:0]        kept;
   logic [CONTEXTS-1:0]        valid_next;
-  logic [CONTEXTS-1:0]        free_now;
+  logic [CONTEXTS-1:0]        free;
+  logic [CONTEXTS-1:0]        free_other;
+  logic [CONTEXTS-1:0]        lowest_free;
+  logic [CONTEXTS-1:0]        lowest_other;
+  logic                       free_two;
   logic [CONTEXTS-1:0]        free_next;
   logic [CONTEXTS-1:0][15:0]  id_q;
   logic [6:0]                 drain_q;
+  logic                       admit_open;
+  logic [CONTEXTS-2:0]        row_handshake;
   logic                       handshake;
   logic [4:0]                 admit_context;
   logic [4:0]                 retire_context;
   logic [15:0]                retire_id;
 
   // Hold admission through reset and drain
-  assign pd_admit_ready = enable & core_ready & free_any_q & ~rst;
+  assign admit_open = enable & core_ready & ~rst;
+  assign pd_admit_ready = admit_open & free_any_q;
   assign handshake = pd_admit_valid & pd_admit_ready;
   assign admit = handshake ? free_next_q : '0;
 
@@ -67,18 +75,17 @@ module ctx_manager #(
   // Choose one ready context to retire
   assign retire_candidates = ctx_valid & retire_ready;
 
-  always_comb begin
-    retire = '0;
-    for (int c = CONTEXTS - 1; c >= 0; c--) begin
-      if (retire_candidates[c]) begin
-        retire = '0;
-        retire[c] = 1'b1;
-      end
-    end
+  assign retire[0] = retire_candidates[0];
+
+  for (genvar c = 1; c < CONTEXTS; c++) begin : g_retire
+    assign retire[c] = retire_candidates[c] & ~|retire_candidates[c-1:0];
   end
 
   // Update the valid contexts
-  assign valid_next = (ctx_valid | admit) & ~retire;
+  // A retiring context is valid and the admitted one is free, so the two
+  // never meet and the handshake only adds the admitted context.
+  assign kept = ctx_valid & ~retire;
+  assign valid_next = kept | admit;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -89,18 +96,28 @@ module ctx_manager #(
     end
   end
 
-  // Choose the next free context a cycle ahead, so that its clock gate is open at admission
-  assign free_now = ~ctx_valid & ~admit;
+  // Find the lowest free context, and the lowest besides the one offered now
+  // Each is a prefix OR, so that neither search waits for the other.
+  assign free = ~ctx_valid;
+  assign free_other = free & ~free_next_q;
 
-  always_comb begin
-    free_next = '0;
-    for (int c = CONTEXTS - 1; c >= 0; c--) begin
-      if (free_now[c]) begin
-        free_next = '0;
-        free_next[c] = 1'b1;
-      end
-    end
+  assign lowest_free[0] = free[0];
+  assign lowest_other[0] = free_other[0];
+
+  for (genvar c = 1; c < CONTEXTS; c++) begin : g_lowest
+    assign lowest_free[c] = free[c] & ~|free[c-1:0];
+    assign lowest_other[c] = free_other[c] & ~|free_other[c-1:0];
   end
+
+  // Choose the next free context a cycle ahead, so that its clock gate is open at admission
+  // Both outcomes of the handshake are formed from registers, so that the
+  // late handshake only selects between them.
+  assign free_next = handshake ? lowest_other : lowest_free;
+
+  // Tell whether a context stays free after an admission
+  // The offered context is free and one-hot, so this is any free context
+  // besides the lowest, which leaves the offered register's fan-out alone.
+  assign free_two = |(free & ~lowest_free);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -109,15 +126,17 @@ module ctx_manager #(
     end
     else begin
       free_next_q <= free_next;
-      free_any_q <= |free_now;
+      free_any_q <= handshake ? free_two : (|free);
     end
   end
 
   // Hold every gate open in reset. The match gate stays open one cycle past the
   // last valid context, so that the descriptor read already in flight lands.
+  // The gates of both candidates for the next offer are opened whatever the
+  // handshake does, so that the late handshake stays off the gate enables.
   always_ff @(posedge clk) begin
-    ctx_gate_en <= {CONTEXTS{rst}} | valid_next | free_next;
-    match_gate_en <= rst | (|valid_next) | (|ctx_valid);
+    ctx_gate_en <= {CONTEXTS{rst}} | kept | free_next_q | lowest_free | lowest_other;
+    match_gate_en <= rst | (|ctx_valid) | handshake;
   end
 
   // Store the packet tags
@@ -129,6 +148,24 @@ module ctx_manager #(
     end
   end
 
+  // Form one handshake for each row of the age matrix
+  // Each row has its own copy of free_any_q, so that the distributor's valid
+  // reaches the pairs through one gate per row and not one shared net.
+  for (genvar i = 0; i < CONTEXTS - 1; i++) begin : g_row_handshake
+    logic free_any_copy_q;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        free_any_copy_q <= 1'b0;
+      end
+      else begin
+        free_any_copy_q <= row_handshake[i] ? free_two : (|free);
+      end
+    end
+
+    assign row_handshake[i] = pd_admit_valid & free_any_copy_q & admit_open;
+  end
+
   // Update the age matrix, the admitted context is the youngest
   for (genvar i = 0; i < CONTEXTS; i++) begin : g_row
     assign ctx_older[i][i] = 1'b0;
@@ -137,8 +174,8 @@ module ctx_manager #(
       logic older_q;
 
       always_ff @(posedge clk) begin
-        if (admit[i] | admit[j]) begin
-          older_q <= admit[j];
+        if (row_handshake[i] & (free_next_q[i] | free_next_q[j])) begin
+          older_q <= free_next_q[j];
         end
       end
 
@@ -191,7 +228,7 @@ module ctx_manager #(
       ctx_any_valid <= 1'b0;
     end
     else begin
-      ctx_any_valid <= |valid_next;
+      ctx_any_valid <= (|kept) | handshake;
     end
   end
 

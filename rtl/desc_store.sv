@@ -1,7 +1,7 @@
 // Table descriptor store
 
 module desc_store #(
-  parameter int CONTEXTS = 24,
+  parameter int CONTEXTS = 32,
   parameter int COPIES = (CONTEXTS + 5) / 6
 ) (
   input  logic                         clk,

@@ -1,7 +1,7 @@
 // Issue engine top
 
 module issue_engine #(
-  parameter int CONTEXTS = 24
+  parameter int CONTEXTS = 32
 ) (
   // Clocks, resets and scan
   input  logic         core_clk,
@@ -100,22 +100,22 @@ module issue_engine #(
   logic [1:0][7:0]                   desc_target;
   logic [1:0][47:0]                  desc_key_select;
 
-  logic [1:0]                        issue_count;
   logic [1:0]                        match_valid;
   logic [1:0][4:0]                   match_context;
   logic [1:0][5:0]                   match_table;
   logic [1:0][7:0]                   match_target;
   logic [1:0][47:0]                  match_key_select;
 
-  logic [1:0][4:0]                   lookup_context;
-  logic [1:0][5:0]                   lookup_table;
+  logic [1:0][CONTEXTS-1:0]          lookup_select;
+  logic [1:0][63:0]                  lookup_table;
   logic [1:0]                        lookup_outstanding;
 
   logic                              head_valid;
   logic [4:0]                        head_context;
   logic [5:0]                        head_table;
-  logic [2:0]                        head_action;
   logic                              head_marked;
+  logic [1:0]                        head_read;
+  logic [1:0][7:0]                   head_address;
   logic                              queue_busy;
   logic                              queue_empty;
   logic                              store_empty;
@@ -123,10 +123,9 @@ module issue_engine #(
   logic [5:0]                        free_credits;
   logic                              credit_return;
 
-  logic                              cpl_valid;
-  logic [4:0]                        cpl_context;
-  logic [5:0]                        cpl_table;
-  logic [63:0]                       cpl_wmask;
+  logic [CONTEXTS-1:0]               cpl_hit;
+  logic [63:0]                       cpl_table_onehot;
+  logic [COPIES-1:0][63:0]           cpl_wmask;
 
   logic                              err_result_context;
   logic                              err_result_overflow;
@@ -280,17 +279,15 @@ module issue_engine #(
     .desc_table          (desc_table),
     .desc_target         (desc_target),
     .desc_key_select     (desc_key_select),
-    .cpl_valid           (cpl_valid),
-    .cpl_context         (cpl_context),
-    .cpl_table           (cpl_table),
+    .cpl_hit             (cpl_hit),
+    .cpl_table_onehot    (cpl_table_onehot),
     .cpl_wmask           (cpl_wmask),
     .dp_done_valid       (dp_done_valid),
     .dp_done_context     (dp_done_context),
     .err_done_unexpected (err_done_unexpected),
-    .lookup_context      (lookup_context),
+    .lookup_select       (lookup_select),
     .lookup_table        (lookup_table),
     .lookup_outstanding  (lookup_outstanding),
-    .issue_count         (issue_count),
     .match_valid         (match_valid),
     .match_context       (match_context),
     .match_table         (match_table),
@@ -326,18 +323,19 @@ module issue_engine #(
     .mx_result1_table    (mx_result1_table),
     .mx_result1_action   (mx_result1_action),
     .ctx_valid           (ctx_valid),
-    .lookup0_context     (lookup_context[0]),
+    .lookup0_select      (lookup_select[0]),
     .lookup0_table       (lookup_table[0]),
     .lookup0_outstanding (lookup_outstanding[0]),
-    .lookup1_context     (lookup_context[1]),
+    .lookup1_select      (lookup_select[1]),
     .lookup1_table       (lookup_table[1]),
     .lookup1_outstanding (lookup_outstanding[1]),
     .head_valid          (head_valid),
     .head_context        (head_context),
     .head_table          (head_table),
-    .head_action         (head_action),
     .head_marked         (head_marked),
-    .issue_count         (issue_count),
+    .head_read           (head_read),
+    .head_address        (head_address),
+    .request_valid       (match_valid),
     .credit_return       (credit_return),
     .credits_ok          (credits_ok),
     .free_credits        (free_credits),
@@ -348,7 +346,9 @@ module issue_engine #(
   );
 
   // Read the action words
-  action_store u_action_store (
+  action_store #(
+    .CONTEXTS (CONTEXTS)
+  ) u_action_store (
     .clk                   (core_clk),
     .rst                   (rst),
     .scan_en               (scan_en),
@@ -357,8 +357,9 @@ module issue_engine #(
     .head_valid            (head_valid),
     .head_context          (head_context),
     .head_table            (head_table),
-    .head_action           (head_action),
     .head_marked           (head_marked),
+    .head_read             (head_read),
+    .head_address          (head_address),
     .act_req               (act_req),
     .act_we                (act_we),
     .act_addr              (act_addr),
@@ -369,9 +370,8 @@ module issue_engine #(
     .dp_action_context     (dp_action_context),
     .dp_action_table       (dp_action_table),
     .dp_action_word        (dp_action_word),
-    .cpl_valid             (cpl_valid),
-    .cpl_context           (cpl_context),
-    .cpl_table             (cpl_table),
+    .cpl_hit               (cpl_hit),
+    .cpl_table_onehot      (cpl_table_onehot),
     .cpl_wmask             (cpl_wmask),
     .credit_return         (credit_return),
     .err_result_unexpected (err_result_unexpected),

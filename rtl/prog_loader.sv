@@ -1,7 +1,7 @@
 // Program port, core side
 
 module prog_loader #(
-  parameter int CONTEXTS = 24
+  parameter int CONTEXTS = 32
 ) (
   input  logic                clk,
   input  logic                rst,
@@ -81,6 +81,7 @@ module prog_loader #(
   logic         program_open;
   logic         length_bad;
   logic         refused;
+  logic         refused_q;
   logic         memory_read;
   logic [2:0]   stage_index;
   logic [3:0]   action_word;
@@ -98,6 +99,7 @@ module prog_loader #(
   logic         slot_conflict;
 
   logic [5:0]   valid_count;
+  logic [5:0]   valid_count_q;
   logic [31:0]  register_rdata;
   logic [31:0]  memory_rdata;
   logic [31:0]  rsp_rdata_q;
@@ -161,10 +163,19 @@ module prog_loader #(
   assign length_bad = cmd_write & sel_frame_length & ((cmd_wdata == 32'd0) | (cmd_wdata > 32'd32));
   assign refused = !mapped | (program_space & !program_open) | length_bad;
 
+  // Judge the command in the cycle it starts
+  // The fabric holds the command while the request is high, so the verdict
+  // stands at execution and the address decode stays off the write enables.
+  always_ff @(posedge clk) begin
+    if (start) begin
+      refused_q <= refused;
+    end
+  end
+
   // Act only with the core out of reset and drain
   // A reset that arrives between the request and the read data also ends
   // the command with ERROR.
-  assign allowed = core_ready & !rst & !refused;
+  assign allowed = core_ready & !rst & !refused_q;
   assign memory_read = !cmd_write & (sel_desc | sel_action);
 
   // Drive the program memories
@@ -252,6 +263,15 @@ module prog_loader #(
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      valid_count_q <= '0;
+    end
+    else if (valid_count != valid_count_q) begin
+      valid_count_q <= valid_count;
+    end
+  end
+
   // Read registers
   always_comb begin
     register_rdata = '0;
@@ -261,7 +281,7 @@ module prog_loader #(
     if (sel_status) begin
       register_rdata[0] = idle;
       register_rdata[1] = aligned;
-      register_rdata[12:8] = valid_count[4:0];
+      register_rdata[13:8] = valid_count_q;
       register_rdata[21:16] = free_credits;
     end
     if (sel_error) begin

@@ -1,7 +1,7 @@
 // Issue scoreboard
 
 module scoreboard #(
-  parameter int CONTEXTS = 24,
+  parameter int CONTEXTS = 32,
   parameter int COPIES = (CONTEXTS + 5) / 6
 ) (
   input  logic                                 clk,
@@ -30,10 +30,9 @@ module scoreboard #(
   input  logic [1:0][47:0]                     desc_key_select,
 
   // Action completions
-  input  logic                                 cpl_valid,
-  input  logic [4:0]                           cpl_context,
-  input  logic [5:0]                           cpl_table,
-  input  logic [63:0]                          cpl_wmask,
+  input  logic [CONTEXTS-1:0]                  cpl_hit,
+  input  logic [63:0]                          cpl_table_onehot,
+  input  logic [COPIES-1:0][63:0]              cpl_wmask,
 
   // Datapath completions
   input  logic                                 dp_done_valid,
@@ -41,12 +40,11 @@ module scoreboard #(
   output logic                                 err_done_unexpected,
 
   // Result lookups by port
-  input  logic [1:0][4:0]                      lookup_context,
-  input  logic [1:0][5:0]                      lookup_table,
+  input  logic [1:0][CONTEXTS-1:0]             lookup_select,
+  input  logic [1:0][63:0]                     lookup_table,
   output logic [1:0]                           lookup_outstanding,
 
   // Match requests by port
-  output logic [1:0]                           issue_count,
   output logic [1:0]                           match_valid,
   output logic [1:0][4:0]                      match_context,
   output logic [1:0][5:0]                      match_table,
@@ -61,12 +59,11 @@ module scoreboard #(
   logic [PORTS-1:0][CONTEXTS-1:0] take;
   logic [PORTS-1:0]               port_ok;
   logic [PORTS-1:0]               picked;
+  logic [PORTS-1:0][COPIES-1:0][63:0] port_table;
   logic [CONTEXTS-1:0][63:0]      outstanding;
   logic [CONTEXTS-1:0]            count_zero;
-  logic [CONTEXTS-1:0]            cpl_hit;
   logic [CONTEXTS-1:0]            done_select;
   logic [CONTEXTS-1:0]            done_hit;
-  logic [63:0]                    cpl_table_onehot;
   logic                           done_valid_q;
   logic [4:0]                     done_context_q;
 
@@ -86,15 +83,13 @@ module scoreboard #(
     end
   end
 
-  // Decode completion targets
+  // Decode the datapath completion
   always_comb begin
     for (int c = 0; c < CONTEXTS; c++) begin
-      cpl_hit[c] = cpl_valid && cpl_context == 5'(c);
       done_select[c] = done_valid_q && done_context_q == 5'(c);
     end
   end
 
-  assign cpl_table_onehot = 64'd1 << cpl_table;
   assign done_hit = done_select & ~count_zero;
 
   // Flag a completion that no context takes
@@ -134,7 +129,7 @@ module scoreboard #(
     // Clear the rows of a free context so that it is clean when admitted
     assign clear = rst | ~ctx_valid[c];
 
-    assign issue_bits = ({64{take[0][c]}} & desc_table_onehot[0][COPY]) | ({64{take[1][c]}} & desc_table_onehot[1][COPY]);
+    assign issue_bits = ({64{grant[0][c]}} & port_table[0][COPY]) | ({64{grant[1][c]}} & port_table[1][COPY]);
     assign release_pending = done_hit[c] & ~cpl_hit[c] & (count_q == 7'd1);
 
     // Update on the pick and completion edge
@@ -154,7 +149,7 @@ module scoreboard #(
           pending_q <= '0;
         end
         else if (cpl_hit[c]) begin
-          pending_q <= pending_q | cpl_wmask;
+          pending_q <= pending_q | cpl_wmask[COPY];
         end
         if (cpl_hit[c] & ~done_hit[c]) begin
           count_q <= count_q + 7'd1;
@@ -188,11 +183,14 @@ module scoreboard #(
     end
 
     // Apply the port qualifiers after the pick, off its critical path
+    // The issued bits take them on the table side, which is ready early.
     assign take[p] = grant[p] & {CONTEXTS{port_ok[p]}};
     assign picked[p] = |take[p];
-  end
 
-  assign issue_count = 2'(picked[0]) + 2'(picked[1]);
+    for (genvar k = 0; k < COPIES; k++) begin : g_copy
+      assign port_table[p][k] = desc_table_onehot[p][k] & {64{port_ok[p]}};
+    end
+  end
 
   // Load the request registers
   always_ff @(posedge clk) begin
@@ -210,12 +208,14 @@ module scoreboard #(
     always_comb begin
       pick_context = '0;
       for (int c = 0; c < CONTEXTS; c++) begin
-        pick_context = pick_context | ({5{take[p][c]}} & 5'(c));
+        pick_context = pick_context | ({5{grant[p][c]}} & 5'(c));
       end
     end
 
+    // Load on the port qualifiers, which are early, and not on the pick
+    // The request fields are read only with the valid bit.
     always_ff @(posedge match_clk) begin
-      if (picked[p]) begin
+      if (port_ok[p]) begin
         match_context[p] <= pick_context;
         match_table[p] <= desc_table[p];
         match_target[p] <= desc_target[p];
@@ -226,14 +226,13 @@ module scoreboard #(
 
   // Answer the result lookups
   for (genvar p = 0; p < PORTS; p++) begin : g_lookup
-    always_comb begin
-      lookup_outstanding[p] = 1'b0;
-      for (int c = 0; c < CONTEXTS; c++) begin
-        if (lookup_context[p] == 5'(c)) begin
-          lookup_outstanding[p] = outstanding[c][lookup_table[p]];
-        end
-      end
+    logic [CONTEXTS-1:0] table_hit;
+
+    for (genvar c = 0; c < CONTEXTS; c++) begin : g_ctx
+      assign table_hit[c] = |(outstanding[c] & lookup_table[p]);
     end
+
+    assign lookup_outstanding[p] = |(table_hit & lookup_select[p]);
   end
 
 endmodule

@@ -38,7 +38,8 @@ module slot_table (
   logic [4:0]       frame_cycle;
   logic [4:0]       last_cycle;
   logic             run;
-  logic             same_table;
+  logic             same_count;
+  logic             same_first;
 
   // Write slot entries
   always_ff @(posedge clk) begin
@@ -108,12 +109,15 @@ module slot_table (
   end
 
   // Read the entry two cycles ahead of the pick
+  // Entry 0 and the entry at the count are read side by side, so that the
+  // registered frame start only chooses between them.
   assign run = enable & (aligned | start_q) & ctx_any_valid;
-  assign same_table = valid0_q[frame_cycle] & (table0_q[frame_cycle] == table1_q[frame_cycle]);
+  assign same_count = valid0_q[count_q] & (table0_q[count_q] == table1_q[count_q]);
+  assign same_first = valid0_q[0] & (table0_q[0] == table1_q[0]);
 
-  assign la_valid[0] = run & valid0_q[frame_cycle];
-  assign la_valid[1] = run & valid1_q[frame_cycle] & ~same_table;
-  assign la_table0 = table0_q[frame_cycle];
-  assign la_table1 = table1_q[frame_cycle];
+  assign la_valid[0] = run & (start_q ? valid0_q[0] : valid0_q[count_q]);
+  assign la_valid[1] = run & (start_q ? (valid1_q[0] & ~same_first) : (valid1_q[count_q] & ~same_count));
+  assign la_table0 = start_q ? table0_q[0] : table0_q[count_q];
+  assign la_table1 = start_q ? table1_q[0] : table1_q[count_q];
 
 endmodule
