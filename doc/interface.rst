@@ -352,6 +352,16 @@ core reset reaches a context admitted after it.
    * - Datapath
      - Exactly one completion for each action word, within 100 cycles of
        ``dp_action_valid``.
+   * - Datapath
+     - Builds a match key from the header vector as it stands in the cycle
+       in which the request is valid at ``dp_match{p}_*``, and before it
+       applies an action word of the same cycle. Pulses ``dp_done_valid``
+       for an action no earlier than the cycle at whose end the action's
+       writes are applied to the header vector.
+   * - Datapath
+     - Treats ``dp_admit_valid`` as replacing whatever it held for that
+       context. After a core reset alone it gets no retirement for the
+       contexts it held.
    * - Packet distributor
      - Holds ``pd_admit_valid`` and ``pd_admit_id`` until the handshake.
 
@@ -388,10 +398,15 @@ sticky bit in ``ERROR`` and has the outcome given.
      - Alignment kept
      - ``frame_missing``
 
-A second result for the same issued table that arrives before the first
-one's action word has left passes the check, and both action words leave.
-The crossbar's one-result rule excludes this, and the check does not cover
-it. A completion judged against a count of zero is judged against the count
+The checks rest on the one-result and one-completion rules and do not
+cover every breach of them. A second result for the same issued table that
+arrives before the first one's action word has left passes the check, and
+both action words leave. Both return a credit, and the free-credit count
+stops at 32. A spare completion for a context whose count is above zero is
+taken as real and can release a field early. A stray result that waits in
+the queue holds an entry without a credit, so the queue can fill and drop a
+real result, whose context then never retires until a core reset. The
+result queue is sized for the engine's own requests only. A completion judged against a count of zero is judged against the count
 before the edge, so it is dropped even if an action word of that context
 leaves in the same cycle.
 
