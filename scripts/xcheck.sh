@@ -7,7 +7,7 @@ set -euo pipefail
 : "${RTL_FILES:?RTL_FILES is not set}"
 THREADS=${THREADS:-4}
 netlist=${1:-}
-out=build/tb/xcheck
+out=${TB_DIR:-build/tb}/xcheck
 mkdir -p "$out"
 
 bench="tb/ahb_master.sv tb/distributor_model.sv tb/crossbar_model.sv tb/datapath_model.sv tb/ref_model.sv tb/tb_issue_engine.sv"
