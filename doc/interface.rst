@@ -380,7 +380,10 @@ sticky bit in ``ERROR`` and has the outcome given.
    * - Result whose context is ``CONTEXTS`` or above, or not valid
      - Dropped at the input
      - ``result_context``
-   * - Result that finds the queue full
+   * - Result that finds the queue full: 32 results held at the start of
+       the cycle after it arrives, counting a port 0 result of the same
+       cycle first. A result that leaves in that cycle frees no place for
+       it.
      - Dropped at the input
      - ``result_overflow``
    * - Result whose table is not issued, or already complete, for its
