@@ -4,6 +4,7 @@ module ctx_manager #(
   parameter int CONTEXTS = 32
 ) (
   input  logic                              clk,
+  input  logic                              match_clk,
   input  logic                              rst,
   input  logic                              enable,
 
@@ -46,9 +47,10 @@ module ctx_manager #(
   logic                       free_two;
   logic [CONTEXTS-1:0]        free_next;
   logic [CONTEXTS-1:0][15:0]  id_q;
+  logic [CONTEXTS-1:0]        fresh;
+  logic [CONTEXTS-1:0][15:0]  tag;
   logic [6:0]                 drain_q;
   logic                       admit_open;
-  logic [CONTEXTS-2:0]        row_handshake;
   logic                       handshake;
   logic [4:0]                 admit_context;
   logic [4:0]                 retire_context;
@@ -132,49 +134,43 @@ module ctx_manager #(
 
   // Hold every gate open in reset. The match gate stays open one cycle past the
   // last valid context, so that the descriptor read already in flight lands.
-  // The gates of both candidates for the next offer are opened whatever the
-  // handshake does, so that the late handshake stays off the gate enables.
+  // A context gate stays open one cycle past retirement to clear the context's
+  // scoreboard rows, so a free context needs no clock. The offered context is
+  // opened ahead only while the match path runs, since an empty engine picks
+  // a new context no earlier than its valid bit opens the gate.
   always_ff @(posedge clk) begin
-    ctx_gate_en <= {CONTEXTS{rst}} | kept | free_next_q | lowest_free | lowest_other;
+    ctx_gate_en <= {CONTEXTS{rst}} | ctx_valid | (free_next_q & {CONTEXTS{match_gate_en}});
     match_gate_en <= rst | (|ctx_valid) | handshake;
   end
 
-  // Store the packet tags
+  // Store the packet tags a cycle after admission, from the admission outputs
+  // The match path clock is open in every cycle after a handshake. A context
+  // that retires in that cycle (an empty program) takes its tag from the
+  // admission output, which the store does not hold yet.
   for (genvar c = 0; c < CONTEXTS; c++) begin : g_id
-    always_ff @(posedge clk) begin
-      if (admit[c]) begin
-        id_q[c] <= pd_admit_id;
+    assign fresh[c] = dp_admit_valid & (dp_admit_context == 5'(c));
+    assign tag[c] = fresh[c] ? dp_admit_id : id_q[c];
+
+    always_ff @(posedge match_clk) begin
+      if (fresh[c]) begin
+        id_q[c] <= dp_admit_id;
       end
     end
   end
 
-  // Form one handshake for each row of the age matrix
-  // Each row has its own copy of free_any_q, so that the distributor's valid
-  // reaches the pairs through one gate per row and not one shared net.
-  for (genvar i = 0; i < CONTEXTS - 1; i++) begin : g_row_handshake
-    logic free_any_copy_q;
-
-    always_ff @(posedge clk) begin
-      if (rst) begin
-        free_any_copy_q <= 1'b0;
-      end
-      else begin
-        free_any_copy_q <= row_handshake[i] ? free_two : (|free);
-      end
-    end
-
-    assign row_handshake[i] = pd_admit_valid & free_any_copy_q & admit_open;
-  end
-
-  // Update the age matrix, the admitted context is the youngest
+  // Make the offered context the youngest in every cycle that it is offered
+  // A free context's pairs are never read, so the write needs no handshake and
+  // the distributor's valid stays off the matrix. The match path clock can miss
+  // an offer into an empty engine, which is harmless because every such pair
+  // is written again when its other context is admitted.
   for (genvar i = 0; i < CONTEXTS; i++) begin : g_row
     assign ctx_older[i][i] = 1'b0;
 
     for (genvar j = i + 1; j < CONTEXTS; j++) begin : g_column
       logic older_q;
 
-      always_ff @(posedge clk) begin
-        if (row_handshake[i] & (free_next_q[i] | free_next_q[j])) begin
+      always_ff @(posedge match_clk) begin
+        if (free_next_q[i] | free_next_q[j]) begin
           older_q <= free_next_q[j];
         end
       end
@@ -192,7 +188,7 @@ module ctx_manager #(
     for (int c = 0; c < CONTEXTS; c++) begin
       admit_context = admit_context | ({5{free_next_q[c]}} & 5'(c));
       retire_context = retire_context | ({5{retire[c]}} & 5'(c));
-      retire_id = retire_id | ({16{retire[c]}} & id_q[c]);
+      retire_id = retire_id | ({16{retire[c]}} & tag[c]);
     end
   end
 

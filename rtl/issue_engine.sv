@@ -85,6 +85,7 @@ module issue_engine #(
   logic                              match_gate_en;
   logic                              match_clk;
   logic                              action_clk;
+  logic                              loader_clk;
 
   logic [1:0]                        la_valid;
   logic [5:0]                        la_table0;
@@ -190,6 +191,7 @@ module issue_engine #(
     .CONTEXTS (CONTEXTS)
   ) u_ctx_manager (
     .clk               (core_clk),
+    .match_clk         (match_clk),
     .rst               (rst),
     .enable            (enable),
     .pd_admit_valid    (pd_admit_valid),
@@ -213,6 +215,7 @@ module issue_engine #(
   // Read the slot entry two cycles ahead
   slot_table u_slot_table (
     .clk                  (core_clk),
+    .loader_clk           (loader_clk),
     .rst                  (rst),
     .enable               (enable),
     .frame_length         (frame_length),
@@ -411,6 +414,7 @@ module issue_engine #(
     /* verilator lint_off PINCONNECTEMPTY */
     .idle                  (),
     /* verilator lint_on PINCONNECTEMPTY */
+    .loader_clk            (loader_clk),
     .slot_we               (slot_we),
     .slot_index            (slot_index),
     .slot_wdata            (slot_wdata),

@@ -33,6 +33,7 @@ module prog_loader #(
   output logic [63:0]         table_mask,
   output logic [5:0]          frame_length,
   output logic                idle,
+  output logic                loader_clk,
 
   output logic                slot_we,
   output logic [4:0]          slot_index,
@@ -56,7 +57,6 @@ module prog_loader #(
 
   logic         req_sync;
   logic         loader_gate_en;
-  logic         loader_clk;
 
   logic         busy_q;
   logic         step_q;

@@ -2,6 +2,7 @@
 
 module slot_table (
   input  logic        clk,
+  input  logic        loader_clk,
   input  logic        rst,
   input  logic        enable,
   input  logic [5:0]  frame_length,
@@ -41,8 +42,8 @@ module slot_table (
   logic             same_count;
   logic             same_first;
 
-  // Write slot entries
-  always_ff @(posedge clk) begin
+  // Write slot entries on the loader clock
+  always_ff @(posedge loader_clk) begin
     if (rst) begin
       valid0_q <= '0;
       valid1_q <= '0;
@@ -53,7 +54,7 @@ module slot_table (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge loader_clk) begin
     if (slot_we) begin
       table0_q[slot_index] <= slot_wdata[5:0];
       table1_q[slot_index] <= slot_wdata[13:8];
