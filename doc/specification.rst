@@ -299,19 +299,22 @@ clock root and takes its enable straight from a flop.
      - Count
      - Open while
    * - Context
-     - 24
-     - The context is valid, or was chosen for admission in the previous
-       cycle.
+     - 32
+     - The context is valid, is offered for the next admission while the
+       match clock runs, or retired in the previous cycle (which clears
+       it, so a free context is always clean).
    * - Match path
      - 1
-     - Any context is valid.
+     - Any context is valid. The age matrix and the packet tags run on
+       this clock too.
    * - Action path
      - 1
      - A result is in ``R``, in the queue or in ``R+1`` to ``R+3``, or the
        output valid must fall.
    * - Loader
      - 1
-     - A program access is in progress.
+     - A program access is in progress. The slot table entries run on this
+       clock.
 
 Every coarse gate is forced open while ``rst`` is asserted, because its
 enable flop takes ``rst`` into its next value. Without this the gated flops
