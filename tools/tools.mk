@@ -62,3 +62,6 @@ eqcheck: equiv
 # Gate-level simulation for the project's own scripts
 GATE_SIM := tools/gate_sim.sh
 PNR_SHELL := laypnr
+
+# Layout viewer for the GDS merge
+KLAYOUT := klayout
