@@ -1,0 +1,17 @@
+# Final stage
+
+source [file join [file dirname [info script]] lib.tcl]
+
+load_stage 7_fill 1
+
+# Write the hand-off views before extraction, which drops the router's patches
+write_def $layout_dir/final.def
+write_verilog $layout_dir/final.v
+write_verilog -include_pwr_gnd $layout_dir/final_pg.v
+save_stage 8_final
+
+# Time on extracted parasitics
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $layout_dir/final.spef
+report_stage 8_final

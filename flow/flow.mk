@@ -1,0 +1,114 @@
+# Layout flow
+
+LAYOUT_DIR := build/layout
+LAYOUT_SDC := constraints/issue_engine.sdc
+LAYOUT_COMMON := flow/lib.tcl flow/settings.tcl $(SDC_FILES) $(KIT_DIR)/macro_lef.txt $(KIT_DIR)/macro_lib.txt
+LAYOUT_ENV := LAYOUT_DIR=$(LAYOUT_DIR) NETLIST=$(SYNTH_NETLIST) SDC_FILE=$(LAYOUT_SDC) \
+    MACRO_LEF_LIST=$(KIT_DIR)/macro_lef.txt MACRO_LIB_LIST=$(KIT_DIR)/macro_lib.txt
+
+# Run one stage script and keep its log
+define layout_stage
+@mkdir -p $(LAYOUT_DIR)
+@echo "layout: $(1)"
+@$(LAYOUT_ENV) $(PNR) -log $(LAYOUT_DIR)/$(1).log flow/$(2).tcl >/dev/null 2>&1 \
+    || { grep -E 'FAIL|rror' $(LAYOUT_DIR)/$(1).log | tail -20; echo "layout: $(1) failed, see $(LAYOUT_DIR)/$(1).log"; exit 1; }
+@grep -E '^(floorplan|scan_swap|scan_stitch|place_checks|clock_tree|tap_cells|power_grid|[0-9]_[a-z_]+):' $(LAYOUT_DIR)/$(1).log | tail -12 || true
+endef
+
+# Stage inputs, by content
+FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/macro_place.tcl flow/pin_place.tcl flow/tap_cells.tcl flow/power_grid.tcl flow/scan_swap.tcl
+GLOBAL_PLACE_SCRIPTS := flow/global_place.tcl flow/scan_stitch.tcl flow/place_checks.tcl
+
+$(STAMP)/layout_floorplan.sha: $(SYNTH_NETLIST) $(KIT_DIR)/kit.mk FORCE
+	$(call content_stamp,$(SYNTH_NETLIST) $(LAYOUT_COMMON) $(FLOORPLAN_SCRIPTS),$(THREADS))
+
+$(STAMP)/layout_global_place.sha: FORCE
+	$(call content_stamp,$(GLOBAL_PLACE_SCRIPTS),$(THREADS))
+
+$(STAMP)/layout_%.sha: FORCE
+	$(call content_stamp,flow/$*.tcl,$(THREADS))
+
+# Stages, each from the database of the one before
+$(LAYOUT_DIR)/1_floorplan.odb: $(STAMP)/layout_floorplan.sha
+	$(call layout_stage,1_floorplan,floorplan)
+
+$(LAYOUT_DIR)/2_global_place.odb: $(LAYOUT_DIR)/1_floorplan.odb $(STAMP)/layout_global_place.sha
+	$(call layout_stage,2_global_place,global_place)
+
+$(LAYOUT_DIR)/3_detail_place.odb: $(LAYOUT_DIR)/2_global_place.odb $(STAMP)/layout_detail_place.sha
+	$(call layout_stage,3_detail_place,detail_place)
+
+$(LAYOUT_DIR)/4_clock_tree.odb: $(LAYOUT_DIR)/3_detail_place.odb $(STAMP)/layout_clock_tree.sha
+	$(call layout_stage,4_clock_tree,clock_tree)
+
+$(LAYOUT_DIR)/5_global_route.odb: $(LAYOUT_DIR)/4_clock_tree.odb $(STAMP)/layout_global_route.sha
+	$(call layout_stage,5_global_route,global_route)
+
+$(LAYOUT_DIR)/6_detail_route.odb: $(LAYOUT_DIR)/5_global_route.odb $(STAMP)/layout_detail_route.sha
+	$(call layout_stage,6_detail_route,detail_route)
+
+$(LAYOUT_DIR)/7_fill.odb: $(LAYOUT_DIR)/6_detail_route.odb $(STAMP)/layout_fill.sha
+	$(call layout_stage,7_fill,fill)
+
+$(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/7_fill.odb flow/gds_merge.py
+	@test -n "$(KLAYOUT)" || { echo "layout: no KLAYOUT in tools/tools.mk for the GDS merge"; exit 1; }
+	@echo "layout: GDS"
+	@$(KLAYOUT) -zz -r flow/gds_merge.py -rd def_file=$(LAYOUT_DIR)/7_fill.def -rd gds=$@ \
+	    -rd platform=$(FLOW_HOME)/platforms/asap7 -rd macro_lefs=$(KIT_DIR)/macro_lef.txt \
+	    >$(LAYOUT_DIR)/gds.log 2>&1 || { tail -20 $(LAYOUT_DIR)/gds.log; exit 1; }
+	@tail -2 $(LAYOUT_DIR)/gds.log
+
+$(LAYOUT_DIR)/final.def: $(LAYOUT_DIR)/7_fill.odb $(LAYOUT_DIR)/final.gds $(STAMP)/layout_final.sha
+	$(call layout_stage,8_final,final)
+
+.PHONY: floorplan place detail-place cts route gds layout
+floorplan: $(LAYOUT_DIR)/1_floorplan.odb
+place: $(LAYOUT_DIR)/2_global_place.odb
+detail-place: $(LAYOUT_DIR)/3_detail_place.odb
+cts: $(LAYOUT_DIR)/4_clock_tree.odb
+route: $(LAYOUT_DIR)/6_detail_route.odb
+gds: $(LAYOUT_DIR)/final.gds
+layout: $(LAYOUT_DIR)/final.def
+
+# Floorplan and scan targets on the placed design
+LAYOUT_CHECK_DB ?= $(LAYOUT_DIR)/2_global_place.odb
+
+.PHONY: check-floorplan test-check-floorplan
+check-floorplan: $(LAYOUT_CHECK_DB)
+	@status=0; $(LAYOUT_ENV) LAYOUT_ODB=$(LAYOUT_CHECK_DB) $(PNR) -log $(LAYOUT_DIR)/check_floorplan.log \
+	    scripts/check_floorplan.tcl >/dev/null 2>&1 || status=$$?; \
+	grep -E '^check_floorplan' $(LAYOUT_DIR)/check_floorplan.log; \
+	grep -q '^check_floorplan: all checks pass' $(LAYOUT_DIR)/check_floorplan.log && exit $$status; \
+	echo "check_floorplan: failed (status $$status)"; exit 1
+
+test-check-floorplan: $(LAYOUT_DIR)/2_global_place.odb
+	@echo "test-check-floorplan: spoiling a copy of the placed design"
+	@$(LAYOUT_ENV) LAYOUT_ODB=$(LAYOUT_DIR)/2_global_place.odb SPOILED_ODB=$(LAYOUT_DIR)/spoiled.odb \
+	    $(PNR) scripts/check_floorplan_spoil.tcl 2>&1 | grep -E '^check_floorplan_spoil'
+	@if $(MAKE) --no-print-directory check-floorplan LAYOUT_CHECK_DB=$(LAYOUT_DIR)/spoiled.odb; then \
+	    echo "test-check-floorplan: FAIL, the check passed a spoiled design"; exit 1; \
+	else \
+	    echo "test-check-floorplan: the check failed on the spoiled design, as it must"; \
+	fi
+
+# Layout picture
+LAYOUT_PICTURE_DEF ?= $(LAYOUT_DIR)/3_detail_place.def
+
+.PHONY: picture
+picture: $(LAYOUT_PICTURE_DEF)
+	@QT_QPA_PLATFORM=offscreen MACRO_LEF_LIST=$(KIT_DIR)/macro_lef.txt PICTURE_DEF=$(LAYOUT_PICTURE_DEF) \
+	    PICTURE_PNG=$(LAYOUT_DIR)/$(TOP).png $(OPENROAD) scripts/picture.tcl 2>&1 | grep -E '^picture'
+
+# Views that the stages write beside their databases
+$(LAYOUT_DIR)/2_global_place.def: $(LAYOUT_DIR)/2_global_place.odb ;
+$(LAYOUT_DIR)/3_detail_place.def: $(LAYOUT_DIR)/3_detail_place.odb ;
+$(LAYOUT_DIR)/7_fill.def: $(LAYOUT_DIR)/7_fill.odb ;
+
+# Functional mode timing of one stage, LAYOUT_STAGE=3_detail_place for instance
+LAYOUT_STAGE ?= 3_detail_place
+
+.PHONY: timing-func
+timing-func: $(LAYOUT_DIR)/$(LAYOUT_STAGE).odb
+	@$(LAYOUT_ENV) LAYOUT_STAGE=$(LAYOUT_STAGE) $(PNR) -log $(LAYOUT_DIR)/$(LAYOUT_STAGE)_func.log flow/func_timing.tcl >/dev/null 2>&1 \
+	    || { tail -5 $(LAYOUT_DIR)/$(LAYOUT_STAGE)_func.log; exit 1; }
+	@grep -E '_func:' $(LAYOUT_DIR)/$(LAYOUT_STAGE)_func.log

@@ -1,0 +1,28 @@
+# Global placement stage
+
+source [file join [file dirname [info script]] lib.tcl]
+
+read_libraries
+read_db $layout_dir/1_floorplan.odb
+set unmatched [read_constraints $::env(SDC_FILE)]
+set_parasitics
+set block [ord::get_db_block]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $repair_dont_use
+
+# Place once without the pins, then place the pins beside their logic
+global_placement -skip_io -density $place_density
+place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical -min_distance 2 -min_distance_in_tracks
+
+# Place again with timing
+global_placement -timing_driven -routability_driven -density $place_density
+
+# Stitch the scan chains by location
+source [file join [file dirname [info script]] scan_stitch.tcl]
+
+# Hold the design to its constraints, macros and supplies
+source [file join [file dirname [info script]] place_checks.tcl]
+
+report_stage 2_global_place
+save_stage 2_global_place
+write_def $layout_dir/2_global_place.def

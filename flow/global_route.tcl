@@ -1,0 +1,32 @@
+# Global route stage
+
+source [file join [file dirname [info script]] lib.tcl]
+
+load_stage 4_clock_tree 1
+
+# Leave room on the lower layers for pin access
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.3
+set_global_routing_layer_adjustment M4-M7 0.2
+global_route -congestion_iterations 50 -congestion_report_file $layout_dir/5_congestion.rpt -verbose
+write_guides $layout_dir/5_global_route.guide
+
+# Repair against routed wires
+estimate_parasitics -global_routing
+global_route -start_incremental
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup
+# Leave 10 ps of hold in hand, because the fast corner's figures move by
+# that much from these estimates to extraction
+repair_timing -hold -hold_margin 10
+detailed_placement
+global_route -end_incremental -congestion_report_file $layout_dir/5_congestion_repair.rpt
+write_guides $layout_dir/5_global_route.guide
+check_placement -verbose
+global_connect
+
+estimate_parasitics -global_routing
+report_stage 5_global_route
+save_stage 5_global_route

@@ -1,0 +1,145 @@
+# Layout flow library
+
+source [file join [file dirname [info script]] settings.tcl]
+
+set layout_dir $::env(LAYOUT_DIR)
+set_thread_count $thread_count
+
+# Read technology, cells and macros
+proc read_libraries {} {
+    global platform_dir
+    read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+    foreach vt {R L SL} {
+        read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+    }
+    set macro_lefs [split [string trim [read_file $::env(MACRO_LEF_LIST)]] "\n"]
+    foreach lef $macro_lefs {
+        read_lef $lef
+    }
+
+    # Slow corner for setup, fast corner for hold
+    define_corners slow fast
+    set macro_libs [split [string trim [read_file $::env(MACRO_LIB_LIST)]] "\n"]
+    foreach {corner tag} {slow SS fast FF} {
+        foreach vt {RVT LVT SLVT} {
+            foreach group {AO OA SIMPLE} {
+                read_liberty -corner $corner $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${tag}_nldm_211120.lib.gz
+            }
+            read_liberty -corner $corner $platform_dir/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz
+            read_liberty -corner $corner $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
+        }
+        foreach lib $macro_libs {
+            read_liberty -corner $corner $lib
+        }
+    }
+}
+
+proc read_file {path} {
+    set channel [open $path]
+    set text [read $channel]
+    close $channel
+    return $text
+}
+
+# Set wire parasitics
+proc set_parasitics {} {
+    global platform_dir
+    source $platform_dir/setRC.tcl
+
+    # The platform gives the supply-only layers no resistance, which stops the
+    # grid analysis. These values follow the kit's extraction rules.
+    set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
+    set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
+
+    # Estimate clock nets on M5, where the tree is routed, rather than on the
+    # platform's average of all layers
+    set_wire_rc -clock -layer M5
+}
+
+# Read the constraints and count the object queries that match nothing
+proc read_constraints {path} {
+    set ::unmatched_queries {}
+    foreach query {get_ports get_pins get_cells get_nets get_clocks} {
+        rename $query strict_$query
+        proc $query {args} [string map [list QUERY $query] {
+            set found [strict_QUERY {*}$args]
+            if {[llength $found] == 0 && [lsearch -exact $args -quiet] < 0} {
+                lappend ::unmatched_queries "QUERY $args"
+            }
+            return $found
+        }]
+    }
+    read_sdc $path
+    foreach query {get_ports get_pins get_cells get_nets get_clocks} {
+        rename $query {}
+        rename strict_$query $query
+    }
+    foreach miss $::unmatched_queries {
+        puts "constraint matches nothing: $miss"
+    }
+    return [llength $::unmatched_queries]
+}
+
+# Open a saved stage, timed against the built tree from the clock tree on
+proc load_stage {name {tree_built 0}} {
+    global layout_dir signal_layers clock_layers repair_dont_use
+    read_libraries
+    read_db $layout_dir/$name.odb
+    set ::clock_tree_built $tree_built
+    read_constraints $::env(SDC_FILE)
+    set_parasitics
+    set_routing_layers -signal $signal_layers -clock $clock_layers
+    set_dont_use $repair_dont_use
+}
+
+# Save a stage
+proc save_stage {name} {
+    global layout_dir
+    write_db $layout_dir/$name.odb
+    puts "saved $layout_dir/$name.odb"
+}
+
+# Report timing and area
+proc report_stage {name} {
+    global layout_dir
+    set report $layout_dir/$name.rpt
+    report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $report
+    report_checks -path_delay min -group_path_count 3 -digits 1 >> $report
+    report_tns -digits 1 >> $report
+    report_wns -digits 1 >> $report
+    report_worst_slack -max -digits 1 >> $report
+    report_worst_slack -min -digits 1 >> $report
+    report_design_area >> $report
+    set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+    puts [format "%s: worst setup slack %.1f ps, worst hold slack %.1f ps" $name $setup $hold]
+    report_design_area
+}
+
+# Find the macros of one master
+proc find_macros {master_name} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $master_name} {
+            lappend found $inst
+        }
+    }
+    return [lsort -command compare_names $found]
+}
+
+proc compare_names {a b} {
+    return [string compare [$a getName] [$b getName]]
+}
+
+# Read the integers in an instance name, in order
+proc name_indices {inst} {
+    return [regexp -all -inline {[0-9]+} [$inst getName]]
+}
+
+proc um {value} {
+    return [ord::microns_to_dbu $value]
+}
+
+proc dbu {value} {
+    return [ord::dbu_to_microns $value]
+}

@@ -1,0 +1,56 @@
+# Layout settings
+
+# Design
+set design issue_engine
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set site asap7sc7p5t
+set thread_count 8
+
+# Floorplan
+set start_utilization 0.53
+set core_aspect 1.5
+
+# Outline frozen at RTL freeze from the trial placement, which sized the core
+# from 53% of 9,087 um2 of cells and 14,348 um2 of macros (runs/place.rst)
+set frozen_core_width 171.666
+set frozen_core_height 257.040
+set core_margin 2.16
+set pin_layers_horizontal {M4 M6}
+set pin_layers_vertical {M5 M7}
+
+# Macros
+set macro_halo_x 2.0
+set macro_halo_y 2.16
+set array_channel 10.0
+set array_back_gap 2.16
+set array_bank_gap 4.56
+set array_east_strip 15.0
+set descriptor_gap 2.88
+
+# Taps
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_pitch 25.0
+
+# Power grid
+set bump_pitch 50.0
+set bump_pad 16.0
+
+# Scan
+set scan_core_chains 7
+set scan_fabric_chain 7
+
+# Placement
+set place_density 0.62
+
+# Routing
+set signal_layers M2-M7
+set clock_layers M4-M7
+set top_signal_layer M7
+
+# Cells the repair steps may not add
+set repair_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_SL}
+
+# Time the functional mode. The merged mode times scan_en into every scan
+# flop at the port budget, which pulls repair towards that net, and the scan
+# inputs of the chains are timed for hold in either mode.
+set sdc_mode func
