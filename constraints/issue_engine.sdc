@@ -1,8 +1,7 @@
 # Issue engine constraints
 
 # Times are in ps and loads in fF. func.sdc and shift.sdc set sdc_mode, and without it
-# SIGNOFF_MODE selects the mode. The mode merged is func with scan_en left free,
-# so that layout repairs shift hold too.
+# SIGNOFF_MODE selects the mode.
 if {[info exists ::sdc_mode]} {
     set mode $::sdc_mode
 } elseif {[info exists ::env(SIGNOFF_MODE)] && $::env(SIGNOFF_MODE) ne ""} {
@@ -10,7 +9,7 @@ if {[info exists ::sdc_mode]} {
 } else {
     set mode func
 }
-if {$mode ni {func shift merged}} {
+if {$mode ni {func shift}} {
     error "issue_engine.sdc: unknown mode $mode"
 }
 set shift [expr {$mode eq "shift"}]
@@ -83,26 +82,29 @@ set_input_delay {*}$fabric -max $ahb_budget $ahb_inputs
 set_output_delay {*}$fabric -min 0 $ahb_outputs
 set_output_delay {*}$fabric -max $ahb_budget $ahb_outputs
 
-# Scan chains 0 to 6, south edge, half the core period outside shift
-set scan_core_budget [expr {$shift ? $tester : 555}]
+# Scan chains, south edge
+set scan_inputs [get_ports {scan_in[*]}]
+set scan_outputs [get_ports {scan_out[*]}]
 set scan_core_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set scan_core_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_input_delay {*}$core -min 0 $scan_core_inputs
-set_input_delay {*}$core -max $scan_core_budget $scan_core_inputs
-set_output_delay {*}$core -min 0 $scan_core_outputs
-set_output_delay {*}$core -max $scan_core_budget $scan_core_outputs
-
-# Scan chain 7 on the fabric clock, south edge
-set scan_fabric_budget [expr {$shift ? $tester : 1500}]
-set_input_delay {*}$fabric -min 0 [get_ports {scan_in[7]}]
-set_input_delay {*}$fabric -max $scan_fabric_budget [get_ports {scan_in[7]}]
-set_output_delay {*}$fabric -min 0 [get_ports {scan_out[7]}]
-set_output_delay {*}$fabric -max $scan_fabric_budget [get_ports {scan_out[7]}]
-
-# Scan enable in the merged mode
-if {$mode eq "merged"} {
-    set_input_delay {*}$core -min 0 [get_ports scan_en]
-    set_input_delay {*}$core -max 555 [get_ports scan_en]
+if {$shift} {
+    set_input_delay {*}$core -min 0 $scan_core_inputs
+    set_input_delay {*}$core -max $tester $scan_core_inputs
+    set_output_delay {*}$core -min 0 $scan_core_outputs
+    set_output_delay {*}$core -max $tester $scan_core_outputs
+    set_input_delay {*}$fabric -min 0 [get_ports {scan_in[7]}]
+    set_input_delay {*}$fabric -max $tester [get_ports {scan_in[7]}]
+    set_output_delay {*}$fabric -min 0 [get_ports {scan_out[7]}]
+    set_output_delay {*}$fabric -max $tester [get_ports {scan_out[7]}]
+} else {
+    # Bound scan_in to the chain heads by one core period, because the tester drives it only in shift.
+    set_max_delay 1111 -ignore_clock_latency -from $scan_inputs
+    # Cut hold from scan_in, because the tester holds it static outside shift.
+    set_false_path -hold -from $scan_inputs
+    # Bound the chain tails to scan_out by one core period, because the tester reads it only in shift.
+    set_max_delay 1111 -ignore_clock_latency -to $scan_outputs
+    # Cut hold to scan_out, because the tester reads it only in shift.
+    set_false_path -hold -to $scan_outputs
 }
 
 # Core reset

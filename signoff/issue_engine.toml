@@ -1,4 +1,4 @@
-include = "signoff/issue_engine.limits.toml"
+include = ["signoff/issue_engine.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
 # Synthesis netlist and final layout
@@ -32,6 +32,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the chains are stitched after global placement, and the RTL ties the scan outputs low"
 
+# Scan inputs outside shift
+[[crossing]]
+scheme = "static"
+from = ["scan_in*"]
+modes = ["func"]
+reason = "the tester holds scan_in static outside shift, and scan_en at 0 leaves every chain head's scan input unselected"
+
 # Core reset
 [[crossing]]
 scheme = "other"
@@ -55,3 +62,8 @@ reason = "four-phase request and acknowledge, each through a two-register sync_c
 scheme = "qualified"
 from = ["u_ahb_slave.cmd_write_q*", "u_ahb_slave.cmd_addr_q*", "u_ahb_slave.cmd_wdata_q*", "u_prog_loader.rsp_rdata_q*", "u_prog_loader.rsp_error_q*"]
 reason = "command and response are held stable from before the request rises until the acknowledge falls"
+
+# The committed feed points follow the layout's grid
+[[rebuilt]]
+committed = "signoff/power_sources.toml"
+built = "build/layout/power_sources.toml"
