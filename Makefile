@@ -13,11 +13,11 @@ SDC_FILES := constraints/func.sdc constraints/shift.sdc constraints/issue_engine
 SIGNOFF_CONFIG := signoff/issue_engine.toml
 
 KIT_DIR := build/kit
-SYNTH_DIR := build/synth
+SYNTH_DIR ?= build/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 EQUIV_DIR := $(SYNTH_DIR)/equiv
 EARLY_DIR := build/signoff/early
-STAMP := build/stamp
+STAMP ?= build/stamp
 
 include tools/tools.mk
 

@@ -1,6 +1,6 @@
 # Layout flow
 
-LAYOUT_DIR := build/layout
+LAYOUT_DIR ?= build/layout
 LAYOUT_SDC := constraints/issue_engine.sdc
 LAYOUT_COMMON := flow/lib.tcl flow/settings.tcl $(SDC_FILES) $(KIT_DIR)/macro_lef.txt $(KIT_DIR)/macro_lib.txt
 LAYOUT_ENV := LAYOUT_DIR=$(LAYOUT_DIR) NETLIST=$(SYNTH_NETLIST) SDC_FILE=$(LAYOUT_SDC) \
