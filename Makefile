@@ -108,6 +108,11 @@ test-checks:
 early: $(SYNTH_NETLIST)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(SYNTH_NETLIST) --out $(EARLY_DIR)
 
+# Continuous integration
+.PHONY: ci
+ci:
+	bash scripts/ci.sh
+
 # Project sign-off scripts
 .PHONY: signoff-scripts
 signoff-scripts:

@@ -112,3 +112,13 @@ timing-func: $(LAYOUT_DIR)/$(LAYOUT_STAGE).odb
 	@$(LAYOUT_ENV) LAYOUT_STAGE=$(LAYOUT_STAGE) $(PNR) -log $(LAYOUT_DIR)/$(LAYOUT_STAGE)_func.log flow/func_timing.tcl >/dev/null 2>&1 \
 	    || { tail -5 $(LAYOUT_DIR)/$(LAYOUT_STAGE)_func.log; exit 1; }
 	@grep -E '_func:' $(LAYOUT_DIR)/$(LAYOUT_STAGE)_func.log
+
+# Netlist of the placed design, for the equivalence check in CI
+$(LAYOUT_DIR)/2_global_place.v: $(LAYOUT_DIR)/2_global_place.odb flow/write_netlist.tcl
+	@$(LAYOUT_ENV) LAYOUT_STAGE=2_global_place $(PNR) -log $(LAYOUT_DIR)/2_global_place_netlist.log flow/write_netlist.tcl >/dev/null 2>&1 \
+	    || { tail -5 $(LAYOUT_DIR)/2_global_place_netlist.log; exit 1; }
+	@grep -E '^write_netlist' $(LAYOUT_DIR)/2_global_place_netlist.log
+
+.PHONY: equiv-place
+equiv-place: $(LAYOUT_DIR)/2_global_place.v $(SYNTH_NETLIST)
+	@$(call run_equiv,$(TOP),$(SYNTH_DIR)/rtl.f,$(LAYOUT_DIR)/2_global_place.v,$(SYNTH_DIR)/stages,$(LAYOUT_DIR)/equiv)

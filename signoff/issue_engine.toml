@@ -67,3 +67,9 @@ reason = "command and response are held stable from before the request rises unt
 [[rebuilt]]
 committed = "signoff/power_sources.toml"
 built = "build/layout/power_sources.toml"
+
+# Inputs that the engine does not read
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "HTRANS bit 0 tells SEQ from NONSEQ and IDLE from BUSY; the slave treats SEQ as NONSEQ and BUSY as IDLE, so it reads bit 1 alone"
