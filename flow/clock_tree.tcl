@@ -101,8 +101,186 @@ foreach {inst net} $macro_clocks {
     incr index
 }
 
-# Count the cells between each coarse gate (a clock_gate wrapper's cell) and
-# the clock port
+# Collect the register clock pins below a clock net, through buffers,
+# inverters and gates
+proc clock_sinks {net} {
+    set sinks {}
+    set pending [list $net]
+    while {[llength $pending] > 0} {
+        set current [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        foreach iterm [$current getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master_name [[$inst getMaster] getName]
+            if {[regexp {^(BUF|INV)} $master_name]} {
+                lappend pending [[$inst findITerm Y] getNet]
+            } elseif {[regexp {^ICG} $master_name]} {
+                lappend pending [[$inst findITerm GCLK] getNet]
+            } else {
+                lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
+            }
+        }
+    }
+    return $sinks
+}
+
+proc mean_arrival {pins} {
+    set sum 0.0
+    foreach pin $pins {
+        set sum [expr {$sum + [get_property [get_pins $pin] arrival_max_rise]}]
+    }
+    return [expr {$sum / max(1, [llength $pins])}]
+}
+
+# Destroy the buffers that are left driving nothing, from the given nets up
+# the tree
+proc remove_idle_buffers {block net_names} {
+    set removed 0
+    foreach name $net_names {
+        set net [$block findNet $name]
+        while {$net ne "NULL" && [llength [$net getBTerms]] == 0 && [llength [$net getITerms]] == 1} {
+            set driver [lindex [$net getITerms] 0]
+            set inst [$driver getInst]
+            if {![$driver isOutputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+                break
+            }
+            set input [[$inst findITerm A] getNet]
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $net
+            incr removed
+            set net $input
+        }
+    }
+    return $removed
+}
+
+# Put a buffer right after a gate's output
+proc delay_after {block gate name} {
+    set net [[$gate findITerm GCLK] getNet]
+    set delayed [odb::dbNet_create $block ${name}_net]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            $iterm disconnect
+            $iterm connect $delayed
+        }
+    }
+    lassign [$gate getLocation] x y
+    new_buffer $block BUFx4_ASAP7_75t_L $name $net $delayed $x $y
+}
+
+# Remove the buffer right after a gate's output
+proc undelay_after {gate} {
+    set net [[$gate findITerm GCLK] getNet]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isOutputSignal] && [string match *_delay_* [$inst getName]]} {
+            set delayed [[$inst findITerm Y] getNet]
+            odb::dbInst_destroy $inst
+            foreach load [$delayed getITerms] {
+                $load disconnect
+                $load connect $net
+            }
+            odb::dbNet_destroy $delayed
+            return 1
+        }
+    }
+    return 0
+}
+
+# Lift the coarse gates (each a clock_gate wrapper's cell) to the second
+# level of the tree: the root buffer drives one buffer for every 86 um tile
+# of gates, which drives the gates in it. The tree builder balances through
+# the gates by putting buffers above them, five or six deep for the context
+# gates. The delay that the gates lose is put back below them as a chain of
+# buffers, measured sink by sink, so the registers keep their arrival and
+# the buffers of the chain are gated too.
+set coarse_gates {}
+foreach inst [$block getInsts] {
+    if {[regexp {[./]u_icg$} [$inst getName]]} {
+        lappend coarse_gates $inst
+    }
+}
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set gate_sinks [dict create]
+set before [dict create]
+foreach gate $coarse_gates {
+    set sinks [clock_sinks [[$gate findITerm GCLK] getNet]]
+    dict set gate_sinks $gate $sinks
+    dict set before $gate [mean_arrival $sinks]
+}
+
+set port_loads [[[$block findBTerm core_clk] getNet] getITerms]
+if {[llength $port_loads] != 1 || ![string match BUF* [[[[lindex $port_loads 0] getInst] getMaster] getName]]} {
+    error "clock_tree: core_clk does not drive a single root buffer"
+}
+set root_net [[[[lindex $port_loads 0] getInst] findITerm Y] getNet]
+set tile [um 86.0]
+set tiles [dict create]
+foreach gate $coarse_gates {
+    lassign [$gate getLocation] x y
+    dict lappend tiles "[expr {$x / $tile}],[expr {$y / $tile}]" $gate
+}
+set drivers {}
+set old_nets {}
+foreach key [lsort [dict keys $tiles]] {
+    set members [dict get $tiles $key]
+    set sum_x 0
+    set sum_y 0
+    foreach gate $members {
+        lassign [$gate getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    set index [llength $drivers]
+    set gate_net [odb::dbNet_create $block clock_gate_driver_net_$index]
+    foreach gate $members {
+        set pin [$gate findITerm CLK]
+        lappend old_nets [[$pin getNet] getName]
+        $pin disconnect
+        $pin connect $gate_net
+    }
+    lappend drivers [new_buffer $block BUFx12_ASAP7_75t_L clock_gate_driver_$index $root_net $gate_net \
+        [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]]
+}
+puts "clock_tree: [llength $drivers] gate drivers, [remove_idle_buffers $block [lsort -unique $old_nets]] tree buffers above the gates removed"
+
+# Add chain buffers until each gate's registers arrive as before, within
+# half a buffer
+set chain_buffers 0
+for {set pass 0} {$pass < 4} {incr pass} {
+    estimate_parasitics -placement
+    set changes 0
+    set worst 0.0
+    foreach gate $coarse_gates {
+        set missing [expr {[dict get $before $gate] - [mean_arrival [dict get $gate_sinks $gate]]}]
+        set worst [expr {max($worst, abs($missing))}]
+        set count [expr {round($missing / 18.0)}]
+        for {set k 0} {$k < $count} {incr k} {
+            delay_after $block $gate "[string map {. _ / _ \\ {} \[ {} \] {}} [$gate getName]]_delay_$chain_buffers"
+            incr chain_buffers
+            incr changes
+        }
+        for {set k 0} {$k < -$count} {incr k} {
+            incr chain_buffers -[undelay_after $gate]
+            incr changes
+        }
+    }
+    puts [format "clock_tree: lift pass %d, largest change in arrival %.1f ps, %d chain buffers" $pass $worst $chain_buffers]
+    if {$changes == 0} {
+        break
+    }
+}
+foreach inst [$block getInsts] {
+    if {[string match *_delay_* [$inst getName]] || [string match clock_gate_driver_* [$inst getName]]} {
+        set_dont_touch [$inst getName]
+    }
+}
+
+# Count the cells between each coarse gate and the clock port
 set gate_depths [dict create]
 foreach inst [$block getInsts] {
     if {![regexp {[./]u_icg$} [$inst getName]]} {

@@ -61,11 +61,82 @@ foreach buffer $port_buffers {
 }
 puts "3_detail_place: [llength $port_buffers] port buffers added"
 
+# Split a net's loads into square tiles of the given size, and drive each
+# tile's loads from a buffer at their centre
+proc buffer_by_tile {block net master_name tile prefix} {
+    set master [[ord::get_db] findMaster $master_name]
+    set tiles [dict create]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} {
+            lassign [[$iterm getInst] getLocation] x y
+        }
+        dict lappend tiles "[expr {$x / $tile}],[expr {$y / $tile}]" [list $iterm $x $y]
+    }
+    set buffers {}
+    foreach key [lsort [dict keys $tiles]] {
+        set loads [dict get $tiles $key]
+        set sum_x 0
+        set sum_y 0
+        foreach load $loads {
+            lassign $load iterm x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        set index [llength $buffers]
+        set tile_net [odb::dbNet_create $block ${prefix}_net_$index]
+        set buffer [odb::dbInst_create $block $master ${prefix}_$index]
+        foreach load $loads {
+            set iterm [lindex $load 0]
+            $iterm disconnect
+            $iterm connect $tile_net
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $tile_net
+        $buffer setLocation [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]
+        $buffer setPlacementStatus PLACED
+        lappend buffers $buffer
+    }
+    return $buffers
+}
+
+# Give scan_en a tree by location: a leaf buffer for every 8.64 um tile of
+# scan enable pins, and a buffer for every 43.2 um tile of leaves. Repair
+# then buffers the wire from the port to them.
+set scan_port_net [[$block findBTerm scan_en] getNet]
+set scan_enable_net NULL
+set scan_enable_loads 0
+foreach iterm [$scan_port_net getITerms] {
+    if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        set net [[[$iterm getInst] findITerm Y] getNet]
+        if {[llength [$net getITerms]] > $scan_enable_loads} {
+            set scan_enable_net $net
+            set scan_enable_loads [llength [$net getITerms]]
+        }
+    }
+}
+if {$scan_enable_net eq "NULL"} {
+    error "3_detail_place: scan_en has no port buffer"
+}
+set scan_leaves [buffer_by_tile $block $scan_enable_net BUFx4_ASAP7_75t_R [um 8.64] scan_enable_leaf]
+set scan_branches [buffer_by_tile $block $scan_enable_net BUFx8_ASAP7_75t_R [um 43.2] scan_enable_branch]
+global_connect
+foreach buffer [concat $scan_leaves $scan_branches] {
+    set_dont_touch [$buffer getName]
+}
+puts "3_detail_place: scan_en tree of [llength $scan_branches] branch and [llength $scan_leaves] leaf buffers"
+
 # Repair slew, capacitance and fanout. The case analysis on scan_en is lifted
 # meanwhile, because repair passes over a constant net and the scan flops
-# still need sharp edges on it in shift.
+# still need sharp edges on it in shift. The slew limit is tightened to
+# 250 ps for the repair alone, to leave room for what extraction adds to
+# these estimates on long nets.
 estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
+set_max_transition 250 [current_design]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 repair_tie_fanout -separation 2 TIELOx1_ASAP7_75t_R/L

@@ -32,20 +32,7 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the chains are stitched after global placement, and the RTL ties the scan outputs low"
 
-# Scan inputs outside shift
-[[crossing]]
-scheme = "static"
-from = ["scan_in*"]
-modes = ["func"]
-reason = "the tester holds scan_in static outside shift, and scan_en at 0 leaves every chain head's scan input unselected"
-
 # Core reset
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n"]
-modes = ["shift"]
-reason = "in scan shift the reset synchronizer's registers are chain cells, and the reset is held inactive by the tester"
-
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]
