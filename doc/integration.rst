@@ -3,11 +3,12 @@ Integration notes
 
 The issue engine is placed 48 times in the switch, once in each of the
 twelve match-action processors of each of the four pipelines. Every copy is
-the same hard block with the same views. It sits between the datapath on its
+the same hard block with the same views. Its outline is 175.986 um
+east-west by 261.360 um north-south. It sits between the datapath on its
 east edge, the memory crossbar on its north edge, and the packet distributor
 and the AHB-Lite fabric on its west edge. The ports, registers and rules are
 given in :doc:`interface`, and the floorplan and pin edges in
-:doc:`specification`.
+:ref:`spec-floorplan`. The block has 32 packet contexts.
 
 Clocks
 ------
@@ -86,9 +87,9 @@ The program that the compiler writes must respect these rules.
   issued actions are done. Schedule with this rule.
 * ``FRAME_LENGTH`` equals the crossbar's frame, and no slot entry names the
   same table for both ports.
-* At one packet every 12 cycles with 24 contexts, a program's residence
-  from admission to retirement is at most 288 cycles, including about five
-  cycles of the engine's own.
+* At one packet every 12 cycles with 32 contexts, a program's residence
+  from admission to retirement is at most 384 cycles, including about five
+  cycles of the engine's own. A 24-context build allows 288 cycles.
 * Every table applied ends in one action word, and the engine gives one
   action word a cycle. At one packet every 12 cycles a program can therefore
   apply at most 12 tables per packet on average.
@@ -140,8 +141,8 @@ load of 4 fF on every output. In scan shift every port has a budget of 4 ns.
 Hand-off views
 --------------
 
-The Makefile writes the hand-off views to ``build/handoff/``. Each file
-below is named relative to that folder.
+``make handoff`` writes the hand-off views to ``build/handoff/``. Each
+file below is named relative to that folder.
 
 .. list-table::
    :header-rows: 1
@@ -180,21 +181,22 @@ Power and IR drop
 -----------------
 
 The block's supply pins are on M9. Its static drop is at most 2.5% per rail
-(16 mV at 0.63 V), measured from feed points on M9 at the 50 um bump grid.
+(15.75 mV at 0.63 V), measured from feed points on M9 at the 50 um bump grid.
 The chip's own drop, from the bumps to the block's M9 pins, adds to it. A
 chip that adds its own drop must therefore share its budget between the
-levels and leave 2.5% of each rail to the block. The IR analysis counts 3 mW for each of the ten macros, 48 mA
-per rail, most of it under the action array in the north-east corner.
+levels and leave 2.5% of each rail to the block. The IR analysis counts
+3 mW for each of the ten macros, 48 mA per rail, most of it under the action
+array in the north-east corner. With the standard cells at full load the
+block draws about 77 mA per rail (estimate, see :ref:`spec-ir`).
 
 Scan
 ----
 
 The block has eight scan chains on ``scan_in[7:0]`` and ``scan_out[7:0]``
-with ``scan_en``. Chains 0 to 6 hold the ``core_clk`` flops, about 1,400
-each, and chain 7 holds only the ``fabric_clk`` flops, about 110 (both
-estimates). Shift runs at 100 MHz on both clocks, so one load takes about
-14 us. Every clock gate is open while ``scan_en`` is 1. Hold ``scan_en`` at
-0 in functional mode.
+with ``scan_en``. Chains 0 to 6 hold the ``core_clk`` flops, about 1,900
+each, and chain 7 holds only the 109 ``fabric_clk`` flops. Shift runs at
+100 MHz on both clocks, so one load takes about 19 us. Every clock gate
+is open while ``scan_en`` is 1. Hold ``scan_en`` at 0 in functional mode.
 
 What the block does not do
 --------------------------

@@ -2,7 +2,7 @@ Issue engine specification
 ==========================
 
 The issue engine is the control half of one match-action processor. It holds
-``CONTEXTS`` packet contexts (24 in this build, 16 to 32 accepted) and the
+``CONTEXTS`` packet contexts (32 in this build, 16 to 32 accepted) and the
 processor's program, and in every core cycle it chooses up to two match
 lookups and one action for the datapath east of it. The datapath owns the
 header vector (64 containers of 32 bits), the key builder and the ALUs. The
@@ -15,6 +15,13 @@ It runs at 900 MHz and is placed 48 times in the switch. What you see at the
 ports and in the registers, and every issue rule, is specified in
 :doc:`interface`. This document describes how the block is built to meet it.
 
+``CONTEXTS`` defaults to 32 in the RTL, and the build takes it from there.
+The first synthesis gave 37,930 cells at 24 contexts and 49,913 at 32, and
+32 is the count nearest the planned 50,000 cells. Every figure below is for
+32 contexts unless a row says otherwise.
+
+.. _spec-units:
+
 Units
 -----
 
@@ -26,8 +33,8 @@ Units
      - Job
    * - ``ctx_manager``
      - Admits and retires packets over valid/ready, keeps the free list, the
-       packet tags and the age matrix, and runs the drain after a core
-       reset.
+       packet tags and the age matrix, drives the context and match path
+       gate enables, and runs the drain after a core reset.
    * - ``slot_table``
      - Holds the 32 slot entries, counts the frame cycle, aligns the count
        to ``mx_frame_start`` and reads the entry two cycles ahead of the
@@ -37,17 +44,19 @@ Units
        the replicated masks and one-hot table ids for the pick.
    * - ``scoreboard``
      - Holds the per-context completion, issued and pending-write vectors
-       and the outstanding-action counts, forms eligibility and runs the
-       two age pickers.
+       and the outstanding-action counts, forms eligibility, runs the two
+       age pickers and holds the request registers.
    * - ``action_queue``
      - Registers both result inputs, checks them, queues them (32 entries)
-       and keeps the match credits.
+       behind a head register, and keeps the match credits.
    * - ``action_store``
      - Holds the 512 action words of 512 bits on eight macros, with the
-       bank mux and the output register.
+       bank mux, the channel register, the completion registers and the
+       output register. It drives the action path gate.
    * - ``prog_loader``
      - Core side of the program port. It holds the control and status
-       registers, stages SRAM writes and answers the handshake.
+       registers, stages SRAM writes, answers the handshake and drives the
+       loader gate.
    * - ``ahb_slave``
      - AHB-Lite slave on ``fabric_clk`` and the fabric side of the
        handshake.
@@ -57,6 +66,8 @@ Every SRAM, clock gate and synchronizer sits behind a wrapper
 ``reset_sync``). The layout finds the macros by their instance names
 ``u_action_store.g_bank[B].g_slice[S].u_sram.u_macro`` and
 ``u_desc_store.g_copy[K].u_sram.u_macro``.
+
+.. _spec-scoreboard:
 
 Scoreboard
 ----------
@@ -104,31 +115,46 @@ eligible on port ``p`` when
 
 .. math::
 
-   e_p[c] = run \cdot credit \cdot slot_p \cdot mask[T] \cdot valid[c]
+   e_p[c] = valid[c]
    \cdot \overline{\textstyle\bigvee_t (issued[c][t] \wedge hot[t])}
    \cdot \textstyle\bigwedge_t (complete[c][t] \vee \overline{pred[t]})
    \cdot \overline{\textstyle\bigvee_t (pending[c][t] \wedge key[t])}
 
-where ``run`` is enabled and aligned, ``credit`` is at least two credits
-free, ``slot_p`` is the entry's valid bit for port ``p`` (for port 1, also
-that the two tables differ), and ``mask`` is ``TABLE_MASK``. Every term
-except the per-context vectors comes from a register, so the pick never
-waits on a decoder, a gate enable or a macro.
-
 The age matrix holds ``older[i][j]``, set when context ``i`` was admitted
-before context ``j``. The matrix is antisymmetric, so only one triangle needs
-storing, 24 x 23 / 2 = 276 flops. When context ``c`` is admitted, ``c``
-becomes younger than every other context. Port ``p`` grants context ``c``
-when
+before context ``j``. Port ``p`` grants context ``c`` when
 
 .. math::
 
    g_p[c] = e_p[c] \cdot \overline{\textstyle\bigvee_{j \ne c} (e_p[j] \wedge older[j][c])}
 
+and the grant is taken when the port is qualified,
+
+.. math::
+
+   q_p = run \cdot credit \cdot slot_p \cdot mask[T]
+
+where ``run`` is enabled and aligned, ``credit`` is the registered credit
+flag (see :ref:`spec-credits`), ``slot_p`` is the entry's valid bit for port
+``p`` (for port 1, also that the two tables differ), and ``mask`` is
+``TABLE_MASK``. The qualifier is the same for every context of a port, so it
+is applied after the age pick, where it does not lengthen the pick. On the
+edge that ends the pick, the granted context's ``issued`` bits are set from
+``hot`` and the grant is encoded into the request register. Every term comes
+from a register, so the pick never waits on a decoder, a gate enable or a
+macro.
+
 Each port has its own picker, so both ports can grant one context for two
-different tables in the same cycle. On the edge that ends the pick, the
-granted context's ``issued`` bit is set from ``hot`` and the grant is
-encoded into the request register.
+different tables in the same cycle.
+
+The matrix is antisymmetric, so only one triangle is stored, 32 x 31 / 2 =
+496 flops. The context offered for the next admission is made younger than
+every other context in every cycle in which it is offered, on the match path
+clock, so the matrix never waits for the handshake. A free context is never
+eligible, so its pairs are never read. A pair that an offer into an empty
+engine misses, while the match path clock is stopped, is written again when
+its other context is admitted.
+
+.. _spec-match-pipeline:
 
 Match pipeline
 --------------
@@ -146,17 +172,21 @@ Cycles are named from the pick cycle ``F0``.
        table numbers drive the address pins of the two descriptor macros
        directly, and the macros sample them at the end of the cycle.
    * - ``F-1``
-     - The descriptors are on ``rd_out``. Each port registers four copies of
+     - The descriptors are on ``rd_out``. Each port registers six copies of
        its predecessor mask, key-field mask and one-hot table id, each copy
-       serving six contexts, and one copy of the key selectors and target.
+       serving six contexts (the last serves two), and one copy of the key
+       selectors and target.
    * - ``F0``
      - Eligibility, the age pick and the scoreboard update, in one cycle.
    * - ``F1``
      - The request registers drive ``dp_match0_*`` and ``dp_match1_*``.
 
-When ``mx_frame_start`` is registered at the end of cycle ``S``, frame cycle
-0 is in ``F-2`` in cycle ``S + 1`` and its requests leave in ``S + 4``. This
-is the four-cycle lead that the interface states.
+The number of copies is ``CONTEXTS`` / 6 rounded up, so a 24-context build
+has four. When ``mx_frame_start`` is registered at the end of cycle ``S``,
+frame cycle 0 is in ``F-2`` in cycle ``S + 1`` and its requests leave in
+``S + 4``. This is the four-cycle lead that the interface states.
+
+.. _spec-action-pipeline:
 
 Action pipeline
 ---------------
@@ -171,33 +201,54 @@ Cycles are named from the cycle ``R`` in which a result is valid at
    * - Cycle
      - Work
    * - ``R``
-     - The result is registered at the input.
+     - The result is registered at the input. Its context and table are
+       decoded to one-hot there, and the macro address ``{table[4:0],
+       action}`` and bank bit ``table[5]`` are registered once for each
+       bank.
    * - ``R+1``
-     - The result is checked, then written to the queue or passed around it
-       when the queue is empty. The scoreboard lookup marks a result whose
-       table is not outstanding. The queue head drives ``{table[4:0],
-       action}`` to the address pins of the four macros of bank
-       ``table[5]``, which sample it at the end of the cycle.
+     - The context is checked against the valid bits through its one-hot
+       copy, and the scoreboard lookup marks a result whose table is not
+       outstanding. The result is written to the queue. Each bank's address
+       pins are driven by that bank's copy in the head register, or by the
+       incoming result's copy for that bank when the queue holds nothing.
+       The macros sample the address at the end of the cycle.
    * - ``R+2``
-     - The word is on ``rd_out`` (240 ps with derate). The bank mux selects
-       the bank read, and the channel register takes the 512 bits with the
-       context, table and mark.
+     - The word is on ``rd_out`` (240 ps with derate, estimate). The bank
+       mux selects the bank read, and the channel register takes the 512
+       bits with the context, table and mark. On the same edge the
+       completion registers take the context as one-hot, the table as
+       one-hot and six copies of the write mask, and the credit return is
+       registered.
    * - ``R+3``
      - The output register at the east edge is loaded, unless the entry is
-       marked. On the same edge the scoreboard applies the completion and
-       the credit returns.
+       marked. On the same edge the scoreboard applies the completion from
+       the completion registers and the free-credit count rises.
    * - ``R+4``
      - ``dp_action_*`` is valid.
 
 The latency is four cycles, one less than the limit of five. The queue takes
 two results a cycle and pops one.
 
+The queue keeps its oldest stored entry in a head register. The head is
+refilled one cycle ahead, from storage or straight from an incoming result,
+and holds its own copy of the address and read enable for each bank. A
+macro address therefore leaves a register through a choice of three
+registered sources (the bank's head copy, or the bank copy of either input),
+and no single gate drives the pins of all eight macros. The head register
+replaces logic and not a cycle.
+
+The completion registers serve the scoreboard the way the descriptor copies
+serve the pick. The one-hot context carries the valid bit, so no single flop
+fans out to every context row, and each write-mask copy feeds six contexts.
+
 The macros are the register stage on both paths, and no address register
-stands in front of them (DR-1 in :doc:`design_review`). If you add one, the
-bank mux works a cycle after ``rd_out`` has moved on to the next read, or to
-X after an edge without a read, and an action carries another result's word.
-For the same reason, the design never uses ``rd_out`` except in the cycle
-right after a read.
+stands between the head and the macros (DR-1 in :doc:`design_review`). If
+you add one, the bank mux works a cycle after ``rd_out`` has moved on to the
+next read, or to X after an edge without a read, and an action carries
+another result's word. For the same reason, the design never uses ``rd_out``
+except in the cycle right after a read.
+
+.. _spec-memories:
 
 Memories
 --------
@@ -240,9 +291,12 @@ low, and return X for an unknown address. Sign-off names them as the macros'
 models.
 
 The fakeram views have one typical Liberty each (0.7 V, 25 C) and no corner
-variants. Every figure in this document or in a run that rests on them is an
-estimate. That includes macro timing at SS and FF, macro power and the IR
-drop.
+variants. Every figure in this document that rests on them is marked as an
+estimate. That includes macro timing at SS and FF, every path through a
+macro, macro power and the IR drop. The sizes come from the views' abstracts,
+and the floorplan is built on them.
+
+.. _spec-clocks:
 
 Clocks, resets and test
 -----------------------
@@ -286,54 +340,111 @@ reset. This way a reset of either side alone never leaves half a command or
 a stalled bus. Crossing paths are bounded with ``set_max_delay`` of at most
 1.111 ns.
 
-Clock gates are the kit's ICG (``ICGx2_ASAP7_75t_R``) behind
+.. _spec-clock-gates:
+
+Clock gates
+~~~~~~~~~~~
+
+Coarse gates are the kit's ICG (``ICGx2_ASAP7_75t_R``) behind
 ``clock_gate``, with SE tied to ``scan_en``, so every gate is open in shift.
-The coarse gates are listed below. Each sits within two or three cells of the
-clock root and takes its enable straight from a flop.
+Each takes its enable straight from a flop, which is loaded one cycle ahead
+of the work it opens for.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 10 60
+   :widths: 16 8 40 36
 
    * - Coarse gate
      - Count
      - Open while
+     - Clocks
    * - Context
      - 32
-     - The context is valid, is offered for the next admission while the
-       match clock runs, or retired in the previous cycle (which clears
-       it, so a free context is always clean).
+     - The context is valid, in the cycle after it retires, and while it is
+       offered for the next admission if the match path clock runs.
+     - The context's ``issued``, ``complete``, ``pending`` and ``count``.
    * - Match path
      - 1
-     - Any context is valid. The age matrix and the packet tags run on
-       this clock too.
+     - Any context is valid, in the cycle after a handshake, and for one
+       cycle after the last context retires.
+     - The age matrix, the packet tags, the descriptor copies and the
+       request fields.
    * - Action path
      - 1
-     - A result is in ``R``, in the queue or in ``R+1`` to ``R+3``, or the
-       output valid must fall.
+     - A result arrives at the port, waits at the input or in the queue, or
+       is in ``R+2`` or ``R+3``.
+     - The queue, the head register, the read and channel stages, the
+       completion registers and the output word.
    * - Loader
      - 1
-     - A program access is in progress. The slot table entries run on this
-       clock.
+     - A program access arrives over the handshake or is in progress.
+     - The slot entries, the staging register and the loader's registers.
 
 Every coarse gate is forced open while ``rst`` is asserted, because its
 enable flop takes ``rst`` into its next value. Without this the gated flops
-would see no edge in reset and start from random values. Synthesis adds fine
-gates below the coarse ones from the load enables of ordinary registers.
-Their enables include the synchronous reset, so they are open in reset too.
-The pick never waits for a gate enable.
+would see no edge in reset and start from random values. The cycle after
+retirement clears the context's rows, so a free context is always clean and
+needs no clock. In an empty engine the match path clock is stopped, and the
+first pick of a new context comes two cycles later than usual, by which time
+its own valid bit holds its gate open. The cycle after the last retirement
+lets the descriptor read already in flight land. The output valid bit runs
+on the free clock, so that it falls even while the action path gate is
+closed.
+
+Synthesis adds fine gates (``ICGx1_ASAP7_75t_R``) below the coarse ones from
+the load enables of ordinary registers. Their enables include the
+synchronous reset, so they are open in reset too. The pick never waits for a
+gate enable. In the synthesis of commit ``b5b8e83`` the figures are as
+follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Figure
+     - Value
+   * - Coarse gates
+     - 35
+   * - Fine gates
+     - 1,020
+   * - Flops directly behind a coarse gate
+     - 7,474
+   * - Flops behind a fine gate
+     - 5,745
+   * - Flops behind a gate, of 13,372
+     - 13,219 (98.9%)
+   * - Idle standard-cell power as a share of full load, SS, no parasitics
+     - 4.21% (estimate)
+
+The 153 flops on the free clock are the context and pipeline valid bits,
+the gate enables, the offered context, the drain counter, the error and
+frame bits, the synchronizers, the credit count and the bus side.
+
+In the first layout (``runs/place.rst``) the tree builder balanced
+``core_clk`` through the gates and left the coarse gates 2 to 6 cells below
+the port. The SRAM clock pins are taken off the register tree and hang on
+buffers beside the macros.
+
+.. _spec-scan:
+
+Scan
+~~~~
 
 Full scan uses ``scan_en``, ``scan_in[7:0]`` and ``scan_out[7:0]``. The RTL
-declares them with the outputs tied low, and the chains are stitched by
-location after global placement. Chains 0 to 6 hold the ``core_clk`` flops.
-Chain 7 holds the ``fabric_clk`` flops only, so no chain mixes clocks.
+declares them with the outputs tied low. Every flop is swapped for its scan
+twin at the floorplan, and the chains are stitched by location after global
+placement. Chains 0 to 6 hold the ``core_clk`` flops in balanced lengths,
+and chain 7 holds the 109 ``fabric_clk`` flops only, so no chain mixes
+clocks. The current netlist gives core chains of 1,894 or 1,895 flops.
+
+.. _spec-floorplan:
 
 Floorplan
 ---------
 
-The outline is a rectangle of 1.5:1 with the long edge east, sized from a
-starting utilization of 53% of cells and macros. It is fixed at RTL freeze
-from the trial placement. The starting estimate is as follows.
+The outline is a rectangle with the long edge east, sized from a starting
+utilization of 53% of cells and macros at an aspect of 1.5 north-south over
+east-west, and frozen from the trial placement at 32 contexts.
 
 .. list-table::
    :header-rows: 1
@@ -348,18 +459,22 @@ from the trial placement. The starting estimate is as follows.
    * - Descriptor macros
      - 2 x 33.25 x 46.8
      - 3,112
-   * - Flops as scan flops (``SDFHx1``, 0.36 um2)
-     - 10,000 x 0.36
-     - 3,600
-   * - Logic cells
-     - 25,000 x 0.1
-     - 2,500
+   * - Cells of the trial netlist, every flop at its scan twin's size
+     -
+     - 9,087
    * - Core at 53%
-     - 20,450 / 0.53
-     - 38,600
+     - 23,435 / 0.53
+     - 44,217
 
-With an aspect of 1.5, 38,600 um2 gives a core of about 160 um east-west by
-240 um north-south.
+That gives a core of 171.7 um east-west by 257.0 um north-south. The width is
+snapped to the 0.054 um site and the height to 2.16 um, the common step of
+rows and M4 tracks, so a macro flush with the north edge has its M4 pins on
+tracks. The frozen core is 171.666 x 257.040 um, and the die adds 2.16 um on
+every side (175.986 x 261.360 um). The current netlist has 9,170 um2 of cells
+on the same count and fills 53.3% of the core. The first layout placed at
+54.3% and reached 57.2% after the repairs on the global routes.
+
+Coordinates below are in um from the die's south-west corner.
 
 .. list-table::
    :header-rows: 1
@@ -367,32 +482,38 @@ With an aspect of 1.5, 38,600 um2 gives a core of about 160 um east-west by
 
    * - Region
      - Contents
-   * - North-east corner
-     - The action store, a 2 x 4 array of about 89 x 172 um, flush with the
-       north edge and 15 um from the east edge. Bank 0 is the north row and
-       bank 1 the south row. From west to east, slices 0 and 1 face each
-       other across a 10 um channel, slices 1 and 2 stand back to back, and
-       slices 2 and 3 face each other across a second channel. Each channel
-       holds the bank mux and the channel register of its two slices, so
-       both banks of a slice meet in one channel.
+   * - Action array
+     - The action store, a 2 x 4 array of 89.08 x 172.56 um from (69.714,
+       86.640) to (158.794, 259.200), flush with the north edge of the core
+       and 15.032 um from its east edge. Bank 0 is the north row and bank 1
+       the south row, 4.56 um apart. From west to east, slices 0 and 1 face
+       each other across a 10.01 um channel, slices 1 and 2 stand back to
+       back 2.18 um apart, and slices 2 and 3 face each other across a
+       second 10.01 um channel. Slices 0 and 2 are mirrored (``MY``) so
+       that every macro's pins face its channel, and both banks of a slice
+       meet in one channel.
+   * - Channels
+     - A fence 6.01 um wide, the channel less the 2 um halos, along the
+       full height of the array. The west channel holds the 256 bits of
+       ``channel_word_q`` of slices 0 and 1, and the east channel those of
+       slices 2 and 3. The bank mux is left to the placer.
    * - East strip
-     - The 15 um strip east of the array holds the output registers beside
-       the ``dp_action_*`` pins.
-   * - West of the array
-     - The action queue, under the ``mx_`` pins.
-   * - South-west
-     - The two descriptor macros, stacked against the west edge and
+     - A fence 13.03 um wide, the strip less the halo, from the array's
+       south edge to the north edge. It holds the 524 output registers
+       (``out_word_q``, ``out_context_q``, ``out_table_q``,
+       ``out_valid_q``) beside the ``dp_action_*`` pins.
+   * - Descriptor copies
+     - Copy 0 at (2.160, 2.160) and copy 1 at (2.160, 51.840), stacked
+       against the west edge from the south corner, 2.88 um apart and
        mirrored so that their pins face east.
-   * - South band
-     - The scoreboard and the age pickers, between the descriptor macros
-       and the east edge, under the array.
-   * - West column
-     - The AHB slave, the handshake and the loader, under the ``ahb_`` and
-       ``pd_`` pins, north of the descriptor macros.
+   * - Everything else
+     - Placed by global placement at a target density of 0.62 in the area
+       west and south of the array.
 
 Pins sit on M4 and M6 on the east and west edges and on M5 and M7 on the
-north and south edges. The table gives the tracks that each pin span offers
-on its two layers (M4 and M5 at 0.048 um, M6 and M7 at 0.064 um).
+north and south edges, at least two tracks apart. The table gives the tracks
+that each pin span offers on its two layers (M4 and M5 at 0.048 um, M6 and M7
+at 0.064 um).
 
 .. list-table::
    :header-rows: 1
@@ -407,58 +528,67 @@ on its two layers (M4 and M5 at 0.048 um, M6 and M7 at 0.064 um).
    * - East, beside the array
      - ``dp_action_*``
      - 524
-     - 172
-     - 3,583 + 2,687
+     - 172.56
+     - 3,595 + 2,696
      - 12
    * - East, south of the array
      - ``dp_match*``, ``dp_done_*``, ``dp_admit_*``, ``dp_retire_*``
      - 186
-     - 68
-     - 1,416 + 1,062
-     - 13
+     - 82.48
+     - 1,718 + 1,288
+     - 16
    * - North, west of the array
      - ``mx_result0_*``, ``mx_result1_*``, ``mx_frame_start``
      - 31
-     - 56
-     - 1,166 + 875
-     - 66
-   * - West, north of the descriptor macros
+     - 65.55
+     - 1,365 + 1,024
+     - 77
+   * - West, north of the descriptor copies
      - ``pd_*``, ``ahb_*``, ``fabric_clk``
      - 110
-     - 140
-     - 2,916 + 2,187
-     - 46
+     - 158.56
+     - 3,303 + 2,477
+     - 52
    * - South
      - ``core_clk``, ``core_rst_n``, ``scan_*``
      - 19
-     - 160
-     - 3,333 + 2,500
-     - 307
+     - 171.67
+     - 3,576 + 2,682
+     - 329
 
 The tightest span leaves twelve tracks for every pin, so pin access is not a
-constraint.
+constraint. Each span stops 2 um short of the array or the descriptor copies.
 
-Signals route on M1 to M7, and M8 and M9 carry power only. The grid has
-rails on M1 and M2 under every row, straps on M5 and M6, and a mesh on M7,
-M8 and M9, with the block's supply pins on M9. Extra M5 straps over each
-macro reach its M4 supply pins. The chip feeds each rail from bumps on a
-50 um grid, so sign-off feeds the block at those points on M9 rather than
-along every strap.
+Signals route on M2 to M7 (clocks on M4 to M7), and M8 and M9 carry power
+only. The grid has rails on M1 and M2 under every row, straps on M5 and M6 at
+a 5.4 um pitch, M7 at 10.8 um, and M8 and M9 at 10 um, with the block's
+supply pins on M9. Extra M5 straps at a 2.7 um pitch over each macro reach
+its M4 supply pins. The chip feeds each rail from bumps on a 50 um grid, the
+two rails offset by 25 um, so sign-off feeds the block at those points on M9
+rather than along every strap. The grid step writes the points (105 on VDD
+and 90 on VSS, three along each M9 strap under a 16 um pad), and
+``signoff/power_sources.toml`` holds a copy that sign-off compares with them.
 
-The channels leave rows of about 6 um after the macro halos, and the east
-strip rows of about 13 um. The tap step places no taps in rows that narrow,
-so the floorplan script places tap cells in every channel and strip row at
-most 25 um apart.
+Every site is within 25 um of a tap in its own row. The tap step also puts
+a tap cell at both ends of every row as its end cap, so each channel and
+strip row has a tap at each end. The floorplan script then adds taps to any
+channel or strip row whose taps stand more than 25 um apart. In the frozen
+floorplan it adds none, and the widest gap in the channel and strip rows is
+12.9 um.
+
+.. _spec-sizes:
 
 Sizes and margins
 -----------------
 
+.. _spec-registers:
+
 Registers
 ~~~~~~~~~
 
-The table estimates the flops of each unit at 24 contexts from its main
-registers. These are estimates made before synthesis, which reports the real
-counts.
+The table counts the flops of each unit in the synthesis of commit
+``b5b8e83`` at 32 contexts. The netlist has 53,935 cells, ten of them SRAM
+macros, and 22,238 um2 of cell and macro area by the Liberty views.
 
 .. list-table::
    :header-rows: 1
@@ -466,42 +596,56 @@ counts.
 
    * - Unit
      - Main registers
-     - Flops (estimate)
+     - Flops
    * - ``ctx_manager``
-     - age matrix 276, tags 24 x 16, valid 24, admit and retire outputs
-       2 x 22, gate enables 25, drain counter 8
-     - 760
+     - age matrix 496, tags 32 x 16, valid 32, offered context 32, gate
+       enables 33, admit and retire outputs 2 x 22, drain counter 7,
+       ready flags 3
+     - 1,159
    * - ``slot_table``
-     - 32 entries x 14, frame counter and alignment 10, lookahead 14
-     - 470
+     - 32 entries x (2 x 6 + 2), frame counter 5, alignment and errors 5
+     - 458
    * - ``desc_store``
-     - 2 ports x 4 copies x (64 + 64 + 64), selectors and target 2 x 56,
-       ids and valids 16
-     - 1,660
+     - 2 ports x 6 copies x (64 + 64 + 64), selectors and target 2 x 56,
+       table numbers 24, valids 4
+     - 2,444
    * - ``scoreboard``
-     - 24 x (64 + 64 + 64 + 7), request registers 2 x 68, completion input 6
-     - 4,920
+     - 32 x (64 + 64 + 64 + 7), request registers 2 x 68, completion
+       input 6, error 1
+     - 6,511
    * - ``action_queue``
-     - queue 32 x 15, inputs 2 x 15, pointers and count 16, credits 7
-     - 530
+     - queue 32 x 15, inputs 2 x 129, head register 34, pointers and count
+       16, credits 7
+     - 795
    * - ``action_store``
-     - channel register 512 + 13, output register 512 + 12
-     - 1,050
+     - channel register 512 + 13, output register 512 + 12, read stage 14,
+       completion registers 32 + 64 + 6 x 64 + 1, gate enable 1
+     - 1,545
    * - ``prog_loader``
-     - staging 256, registers 79, handshake and response 36, control 80
-     - 450
+     - staging 7 x 32, registers 79, read response 33, handshake 3,
+       control 10
+     - 349
    * - ``ahb_slave``
-     - address phase 18, command 49, response 36, control 7
-     - 110
+     - address phase 17, command 49, response 34, control and
+       synchronizer 9
+     - 109
+   * - ``reset_sync``
+     - synchronizer 2
+     - 2
    * - Total
      -
-     - 9,950
+     - 13,372
 
-Each context costs about 230 flops (199 in the scoreboard, its tag, valid
-bit and age row). The range of 16 to 32 contexts therefore spans about 8,100
-to 11,900 flops. With about 25,000 logic cells at 24 contexts the block comes
-to about 35,000 cells, so the first synthesis decides how far ``CONTEXTS``
-can rise toward the target of 50,000 cells.
+The staging register stores seven words, because word 7 of a row always
+arrives with the write that commits it.
+
+Each context costs about 235 flops: 199 in the scoreboard, its tag, its
+valid, offer, gate and completion bits, and its share of the age matrix. Every six
+contexts add a copy of the three descriptor masks for each port and a copy
+of the write mask, 448 flops. Counted from the RTL on the same rules, a
+24-context build has about 10,500 flops and a 16-context build about 8,100.
+
+.. _spec-action-margin:
 
 Action path in R+2
 ~~~~~~~~~~~~~~~~~~
@@ -529,16 +673,20 @@ The budget is the period less the setup uncertainty, 1,111 - 33 = 1,078 ps.
    * - Margin
      - 698
 
-The margin is large, so the channel register can sit anywhere along its
-channel. The stage that follows (``R+3``) carries the word about 70 um from
-the west channel to the east strip, and the write mask about 100 um to the
-scoreboard, both with ample time.
+These figures are estimates, because they rest on the fakeram Liberty. The
+margin is large, so the channel register can sit anywhere along its
+channel, and the write-mask copies, which load from the same mux in
+``R+2``, can sit beside the scoreboard. The stage that follows (``R+3``)
+carries the word about 80 um from the west channel to the east strip,
+and the completion registers to the 32 context rows, both with ample time.
+
+.. _spec-pick:
 
 Pick cycle
 ~~~~~~~~~~
 
 The pick, counted in levels of simple gates from the ``F-1`` copy registers
-to the ``issued`` registers, is estimated below.
+to the request valid bit, is estimated below for 32 contexts.
 
 .. list-table::
    :header-rows: 1
@@ -553,47 +701,81 @@ to the ``issued`` registers, is estimated below.
      - 1
    * - One-hot AND-OR and mask reductions over 64 bits
      - 6
-   * - Combining the seven terms
-     - 3
-   * - Age reduction over the other 23 contexts and the grant
-     - 7
-   * - Grant fan-out to the 64 ``issued`` bits of the context
+   * - Combining the four context terms
      - 2
-   * - ``issued`` next value and register setup
-     - 3
+   * - Eligibility fan-out to the other 31 pickers of the port
+     - 2
+   * - Age reduction over the other 31 contexts and the grant
+     - 7
+   * - Port qualifier and OR of the 32 grants into the request valid
+     - 6
+   * - Register setup
+     - 2
    * - Total
-     - 24
+     - 28
 
-At about 30 ps a level at SS the pick takes about 720 ps, which leaves about
-350 ps of the 1,078 ps. The replication keeps the fan-out inside the cone
-low. Each copy bit drives six contexts, that is 12 loads for a one-hot bit
-(check and update) and 6 for a mask bit, against about 48 for one
-unreplicated one-hot id. The pick cone may use LVT cells.
+The grant's path into the 64 ``issued`` bits of its context is about one
+level shorter. Going from 24 to 32 contexts adds no level, because a
+reduction over 23 or 31 terms, and an OR of 24 or 32 grants, each takes five
+levels of two-input gates. It adds load instead. Each eligibility bit feeds
+31 other pickers rather than 23, and in the netlist the grant net on the
+latest path has 66 pins.
+
+The replication keeps the fan-out inside the cone low. Each copy bit drives
+six contexts, that is 12 loads for a one-hot bit (check and update) and 6
+for a mask bit, against about 64 for one unreplicated one-hot id. The pick
+cone may use LVT cells, and the netlist has 1,734 of them (3.2% of cells)
+and no SLVT.
+
+In the synthesis of commit ``b5b8e83`` the pick is the latest path, from
+``u_ctx_manager.ctx_valid`` to ``u_scoreboard.match_valid[1]``, 20 cells
+deep. The layout estimate of synthesis gives it +7.8 ps. With ideal clocks it
+reads -40.3 ps, because that report leaves the 66-pin grant net unbuffered.
+The first layout, from the netlist before the idle gating changes, met
+sign-off with +65.2 ps of setup slack and +5.0 ps of hold slack over every
+mode and corner. Those slacks are estimates wherever a path passes through a
+macro.
+
+.. _spec-credits:
 
 Credits and throughput
 ~~~~~~~~~~~~~~~~~~~~~~
 
-A credit is held from the pick cycle until the cycle in which its action
-word is loaded into the output register. That round trip is the crossbar
-latency, from the request at ``dp_match`` to the result at ``mx_result``,
-plus five cycles of the engine's own (``F0`` and ``R`` to ``R+3``). To issue two matches
-every cycle, twice the round trip must be in flight. With 32 credits the
-ports run at full rate up to a 16-cycle round trip, which is a crossbar
-latency of 11 cycles. Beyond it the two ports together issue about 32
-matches per round trip. At the crossbar's stated limit of 100 cycles that is
-about 0.3 matches a cycle.
+The engine holds 32 credits. A match takes one in its pick cycle, and the
+credit returns on the edge that loads its action word into the output
+register, so it is held for the round trip of ``F0`` to ``R+3``. That is the
+crossbar latency, from the request at ``dp_match`` to the result at
+``mx_result``, plus five cycles of the engine's own.
 
-Each match ends in one action word, and the store gives one word a cycle.
-Two matches a cycle can therefore be sustained only in bursts, which the
-32-entry queue absorbs. Over a long run the engine completes at most one
-table a cycle, so a program at one packet every 12 cycles can apply at most
-12 tables per packet on average. At one match a cycle, 32 credits cover a
-round trip of 32 cycles, which is a crossbar latency of 27 cycles.
+The free-credit count is updated from the registered requests, on the edge
+after the pick cycle, so that the pick does not wait for its own credit
+count. The count therefore lags by one cycle of picks. A port is qualified
+only in a cycle that starts with at least four free credits by that count,
+which covers up to two picks in the cycle before and two in the current one.
+At most 32 matches are ever in flight, so the 32-entry queue never fills
+with results of the engine's own requests.
 
-A context stays occupied for the residence of its packet, so 24 contexts at
-one packet every 12 cycles carry programs of up to 24 x 12 = 288 cycles. The
-engine's own share of that is about five cycles (see :doc:`interface`). With
-16 or 32 contexts the limit is 192 or 384 cycles.
+To issue two matches every cycle, twice the round trip must be in flight.
+With 32 credits the ports run at full rate up to a 16-cycle round trip, which
+is a crossbar latency of 11 cycles. Each match ends in one action word and
+the store gives one word a cycle, so two matches a cycle last only in
+bursts, which the queue absorbs. At one match a cycle the reserve of four
+leaves 30 credits in use, which covers a round trip of 30 cycles, a crossbar
+latency of 25 cycles. Beyond it the ports issue about 30 to 32 matches per
+round trip, and at the crossbar's stated limit of 100 cycles that is about
+0.3 matches a cycle.
+
+Over a long run the engine completes at most one table a cycle, so a program
+at one packet every 12 cycles can apply at most 12 tables per packet on
+average.
+
+A context stays occupied for the residence of its packet, so 32 contexts at
+one packet every 12 cycles carry programs of up to 32 x 12 = 384 cycles of
+residence. The engine's own share of that is about five cycles (see
+:doc:`interface`). A 24-context build carries 24 x 12 = 288 cycles, and a
+16-context build 192.
+
+.. _spec-drain:
 
 Drain
 ~~~~~
@@ -601,19 +783,44 @@ Drain
 The crossbar answers a request within 100 cycles, and the datapath completes
 an action within 100 cycles. After a core reset the core drains for 128
 cycles from the end of the synchronized reset, which itself lasts at least
-four cycles with no output. A result or completion of a packet from before
-the reset therefore arrives about 30 cycles or more before any context can be
-valid again.
+four cycles with no output. The last request or action word leaves no later
+than the cycle before the reset takes effect, and the first context can be
+valid again no earlier than 132 cycles after that. A result or completion of
+a packet from before the reset therefore arrives at least 30 cycles before
+any context can be valid again. The drain does not depend on ``CONTEXTS``.
+
+.. _spec-ir:
 
 IR drop
 ~~~~~~~
 
 The IR analysis counts 3 mW for each macro, as if every macro were read
-every cycle, because a program can put every action in one bank. Ten macros
-draw 30 mW, which at 0.63 V is 30 / 0.63 = 48 mA on each rail. The limit of
-2.5% is 16 mV per rail, so the macros alone may see no more than 16 / 48 =
-0.33 ohm of effective grid resistance from the feed points. Eight of the
-macros, 38 mA, sit in the north-east array, so the M9 feed points over the
-array carry most of it. The standard cells add their own current, taken from
-the workload activity in the power analysis. These figures rest on the
-fakeram views and are estimates.
+every cycle, because a program can put every action in one bank. The
+standard cells draw 18.6 mW at full load, from the workload's activity on the
+synthesized netlist at SS, without parasitics or the clock tree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Load
+     - Power (mW)
+     - Current per rail at 0.63 V (mA)
+   * - Ten macros
+     - 30
+     - 48
+   * - Standard cells at full load
+     - 18.6
+     - 30
+   * - Total
+     - 48.6
+     - 77
+
+The limit of 2.5% is 15.75 mV per rail, so the block may see no more than
+15.75 / 77 = 0.20 ohm of effective grid resistance from the feed points, and
+the macros alone no more than 0.33 ohm. Eight of the macros, 38 mA, sit in
+the north-east array, so the M9 feed points over the array carry most of
+it. The layout adds the clock tree and the hold buffers to the cells'
+share. Every figure in this section is an estimate, because the macro power
+rests on the fakeram views, and the IR drop has not yet been analyzed on
+the layout.
