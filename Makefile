@@ -120,6 +120,7 @@ signoff-scripts:
 
 # Simulation, layout and protocol models
 include $(wildcard tb/tb.mk flow/flow.mk model/model.mk)
+include flow/handoff.mk
 
 .PHONY: help
 help:

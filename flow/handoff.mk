@@ -1,0 +1,138 @@
+# Hand-off views
+
+HANDOFF_DIR ?= build/handoff
+HANDOFF_WORK ?= build/handoff_work
+HANDOFF_CORNERS := SS TT FF
+HANDOFF_SOURCE_SDC := constraints/issue_engine.sdc
+HANDOFF_SIGNOFF_DIR ?= build/signoff/$(TOP)
+HANDOFF_ODB := $(LAYOUT_DIR)/8_final.odb
+HANDOFF_COMMON := flow/handoff.tcl flow/lib.tcl flow/settings.tcl $(KIT_DIR)/macro_lib.txt
+
+# Take each corner's parasitics from sign-off's extraction when it is newer than the
+# final DEF, and otherwise from the final stage, because an older extraction belongs
+# to another layout.
+handoff_signoff_spef = $(HANDOFF_SIGNOFF_DIR)/parasitics/$(1).spef
+handoff_spef = $(or $(shell test -f $(call handoff_signoff_spef,$(1)) \
+    -a $(call handoff_signoff_spef,$(1)) -nt $(LAYOUT_DIR)/final.def && echo $(call handoff_signoff_spef,$(1))),$(LAYOUT_DIR)/final.spef)
+
+HANDOFF_MODELS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).lib)
+HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/$(TOP),.gds .lef .v .spef .sdc) $(HANDOFF_MODELS) $(HANDOFF_DIR)/kit.sh
+
+# Refuse parasitics older than the final DEF, which the layout may have rewritten since make started
+define handoff_fresh
+@test ! $(call handoff_spef,$(1)) -ot $(LAYOUT_DIR)/final.def \
+    || { echo "handoff: $(call handoff_spef,$(1)) is older than $(LAYOUT_DIR)/final.def"; exit 1; }
+endef
+
+# Run one session of the hand-off script: corner, view, constraints
+define handoff_session
+$(call handoff_fresh,$(1))
+@mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)
+@echo "handoff: $(2) view at $(1)"
+@$(LAYOUT_ENV) HANDOFF_CORNER=$(1) HANDOFF_VIEW=$(2) HANDOFF_SDC=$(3) HANDOFF_DIR=$(HANDOFF_DIR) \
+    HANDOFF_SPEF=$(call handoff_spef,$(1)) \
+    $(PNR) -log $(HANDOFF_WORK)/$(2)_$(1).log flow/handoff.tcl >/dev/null 2>&1 \
+    || { grep -E 'rror' $(HANDOFF_WORK)/$(2)_$(1).log | tail -10; echo "handoff: $(2) view at $(1) failed, see $(HANDOFF_WORK)/$(2)_$(1).log"; exit 1; }
+@grep -E '^handoff:' $(HANDOFF_WORK)/$(2)_$(1).log
+endef
+
+# Stage inputs, by content
+$(STAMP)/handoff_abstract.sha: $(LAYOUT_DIR)/final.def FORCE
+	$(call content_stamp,$(HANDOFF_ODB) $(call handoff_spef,SS) $(HANDOFF_COMMON) $(SDC_FILES),abstract SS $(call handoff_spef,SS))
+
+HANDOFF_TIMING_STAMPS := $(foreach corner,$(HANDOFF_CORNERS),$(STAMP)/handoff_timing_$(corner).sha)
+
+$(HANDOFF_TIMING_STAMPS): $(STAMP)/handoff_timing_%.sha: $(LAYOUT_DIR)/final.def FORCE
+	$(call content_stamp,$(HANDOFF_ODB) $(call handoff_spef,$*) $(HANDOFF_COMMON) $(HANDOFF_SOURCE_SDC),timing $* $(call handoff_spef,$*))
+
+$(STAMP)/handoff_copies.sha: $(LAYOUT_DIR)/final.def FORCE
+	$(call content_stamp,$(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/final.v $(call handoff_spef,SS) scripts/kit.sh,$(call handoff_spef,SS))
+
+# Write the timing views from a copy of the constraints without the input drivers,
+# because the timing model counts the clock port's driver into every arc.
+$(HANDOFF_WORK)/views.sdc: $(HANDOFF_SOURCE_SDC)
+	@mkdir -p $(@D)
+	@grep -v 'set_driving_cell' $< >$@
+	@if grep -q 'driving_cell' $@; then echo "handoff: $@ still sets a driving cell"; rm -f $@; exit 1; fi
+	@echo "handoff: wrote $@, leaving out $$(grep -c 'set_driving_cell' $<) of $$(wc -l <$<) lines"
+
+$(HANDOFF_MODELS): $(HANDOFF_DIR)/$(TOP)_%.lib: $(STAMP)/handoff_timing_%.sha $(HANDOFF_WORK)/views.sdc
+	$(call handoff_session,$*,timing,$(HANDOFF_WORK)/views.sdc)
+
+# Abstract and the functional constraints as read, from the slow corner
+$(HANDOFF_DIR)/$(TOP).lef: $(STAMP)/handoff_abstract.sha
+	$(call handoff_session,SS,abstract,constraints/func.sdc)
+
+$(HANDOFF_DIR)/$(TOP).sdc: $(HANDOFF_DIR)/$(TOP).lef ;
+
+# Copy the layout, netlist, parasitics and kit set-up
+$(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP).spef $(HANDOFF_DIR)/kit.sh &: $(STAMP)/handoff_copies.sha
+	$(call handoff_fresh,SS)
+	@mkdir -p $(HANDOFF_DIR)
+	@cp $(LAYOUT_DIR)/final.gds $(HANDOFF_DIR)/$(TOP).gds
+	@cp $(LAYOUT_DIR)/final.v $(HANDOFF_DIR)/$(TOP).v
+	@cp $(call handoff_spef,SS) $(HANDOFF_DIR)/$(TOP).spef
+	@cp scripts/kit.sh $(HANDOFF_DIR)/kit.sh
+	@echo "handoff: copied the GDS, the netlist, $(call handoff_spef,SS) and the kit set-up"
+
+# Describe the views
+$(HANDOFF_DIR)/README.txt: $(HANDOFF_VIEWS)
+	@commit=$$(git rev-parse --short HEAD); \
+	git diff --quiet HEAD -- || commit="$$commit, with uncommitted changes"; \
+	{ \
+	echo "Issue engine hand-off views"; \
+	echo; \
+	echo "The views were built from commit $$commit."; \
+	echo; \
+	echo "Files"; \
+	echo; \
+	printf '  %-22s %s\n' \
+	    $(TOP).gds "layout, merged with the cells and macros" \
+	    $(TOP).lef "abstract, pins on M4 to M7, supply pins on M9, every layer blocked" \
+	    $(TOP)_SS.lib "timing model at the slow corner" \
+	    $(TOP)_TT.lib "timing model at the typical corner" \
+	    $(TOP)_FF.lib "timing model at the fast corner" \
+	    $(TOP).v "routed netlist" \
+	    $(TOP).spef "extracted parasitics of the routed layout" \
+	    $(TOP).sdc "functional constraints as read on the routed layout" \
+	    kit.sh "kit set-up, which removes the withdrawn SRAM from the macro list"; \
+	echo; \
+	echo "Corners"; \
+	echo; \
+	for entry in $(foreach corner,$(HANDOFF_CORNERS),$(corner)=$(call handoff_spef,$(corner))); do \
+	    corner=$${entry%%=*}; \
+	    lib=$(HANDOFF_DIR)/$(TOP)_$$corner.lib; \
+	    voltage=$$(sed -n 's/^ *nom_voltage : *\([0-9.]*\);/\1/p' $$lib | head -1); \
+	    temperature=$$(sed -n 's/^ *nom_temperature : *\([-0-9.]*\);/\1/p' $$lib | head -1); \
+	    printf '  %s  %g V, %g C, parasitics from %s\n' $$corner $$voltage $$temperature $${entry#*=}; \
+	done; \
+	echo; \
+	echo "Each timing model was written in a session with only its own corner's cells"; \
+	echo "loaded, from constraints without input drivers. The SRAM views are typical"; \
+	echo "only, so paths through the SRAMs are estimates at every corner."; \
+	} >$@
+	@echo "handoff: wrote $@"
+
+# Build and check every view
+.PHONY: handoff check-handoff test-check-handoff
+handoff: $(HANDOFF_DIR)/README.txt
+	@python3 scripts/check_handoff.py $(HANDOFF_DIR)
+
+check-handoff:
+	@python3 scripts/check_handoff.py $(HANDOFF_DIR)
+
+# Show that the check fails on an abstract with one pin removed
+test-check-handoff: $(HANDOFF_DIR)/README.txt
+	@rm -rf $(HANDOFF_WORK)/spoiled
+	@mkdir -p $(HANDOFF_WORK)/spoiled
+	@for file in $(HANDOFF_DIR)/*; do ln -s $$(realpath $$file) $(HANDOFF_WORK)/spoiled/; done
+	@rm $(HANDOFF_WORK)/spoiled/$(TOP).lef
+	@python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	    print(re.sub(r"  PIN dp_action_valid\n.*?  END dp_action_valid\n", "", text, count=1, flags=re.S), end="")' \
+	    $(HANDOFF_DIR)/$(TOP).lef >$(HANDOFF_WORK)/spoiled/$(TOP).lef
+	@echo "test-check-handoff: removed pin dp_action_valid from a copy of the abstract"
+	@if python3 scripts/check_handoff.py $(HANDOFF_WORK)/spoiled; then \
+	    echo "test-check-handoff: FAIL, the check passed a spoiled abstract"; exit 1; \
+	else \
+	    echo "test-check-handoff: the check failed on the spoiled abstract, as it must"; \
+	fi
