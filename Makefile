@@ -122,6 +122,15 @@ signoff-scripts:
 include $(wildcard tb/tb.mk flow/flow.mk model/model.mk)
 include flow/handoff.mk
 
+# Whole sign-off: layout to GDS, the sign-off command on every check, then the project's scripts
+.PHONY: signoff
+signoff: $(LAYOUT_DIR)/final.def
+	@mkdir -p build/signoff
+	@status=0; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) 2>&1 | tee build/signoff/run.log || status=1; \
+	$(MAKE) --no-print-directory signoff-scripts || status=1; \
+	exit $$status
+
 .PHONY: help
 help:
 	@echo "make kit          macro lists without the withdrawn SRAM, in $(KIT_DIR)"
