@@ -158,7 +158,7 @@ proc remove_idle_buffers {block net_names} {
 }
 
 # Put a buffer right after a gate's output
-proc delay_after {block gate name} {
+proc delay_after {block gate name {master_name BUFx4_ASAP7_75t_L}} {
     set net [[$gate findITerm GCLK] getNet]
     set delayed [odb::dbNet_create $block ${name}_net]
     foreach iterm [$net getITerms] {
@@ -168,7 +168,7 @@ proc delay_after {block gate name} {
         }
     }
     lassign [$gate getLocation] x y
-    new_buffer $block BUFx4_ASAP7_75t_L $name $net $delayed $x $y
+    new_buffer $block $master_name $name $net $delayed $x $y
 }
 
 # Remove the buffer right after a gate's output
@@ -190,17 +190,39 @@ proc undelay_after {gate} {
     return 0
 }
 
-# Lift the coarse gates (each a clock_gate wrapper's cell) to the second
-# level of the tree: the root buffer drives one buffer for every 86 um tile
-# of gates, which drives the gates in it. The tree builder balances through
-# the gates by putting buffers above them, five or six deep for the context
-# gates. The delay that the gates lose is put back below them as a chain of
-# buffers, measured sink by sink, so the registers keep their arrival and
-# the buffers of the chain are gated too.
+# Count the cells between a gate and the clock port
+proc gate_depth {gate} {
+    set depth 0
+    set net [[$gate findITerm CLK] getNet]
+    while {[llength [$net getBTerms]] == 0 && $depth < 20} {
+        set driver [net_driver $net]
+        if {$driver eq "NULL"} {
+            break
+        }
+        incr depth
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return $depth
+}
+
+# Lift the coarse gates (each a clock_gate wrapper's cell) that stand more
+# than three cells deep to the second level of the tree. The tree builder
+# balances through the gates with buffers above them, five or six deep for
+# the context gates. Here the root buffer drives one buffer for every 86 um
+# tile of gates, and the delay that a gate loses is put back below it as a
+# chain of buffers, so its registers keep their arrival and the chain is
+# gated with them. The chains are matched at the slow corner only, which
+# leaves more hold to repair at the fast one. The lift is off, because that
+# repair cost about 140 ps of setup slack at the final stage.
+set lift_coarse_gates 0
+set all_coarse_gates {}
 set coarse_gates {}
 foreach inst [$block getInsts] {
     if {[regexp {[./]u_icg$} [$inst getName]]} {
-        lappend coarse_gates $inst
+        lappend all_coarse_gates $inst
+        if {$lift_coarse_gates && [gate_depth $inst] > 3} {
+            lappend coarse_gates $inst
+        }
     }
 }
 set_propagated_clock [all_clocks]
@@ -213,6 +235,7 @@ foreach gate $coarse_gates {
     dict set before $gate [mean_arrival $sinks]
 }
 
+# Drive the gates from the root buffer, one buffer a tile
 set port_loads [[[$block findBTerm core_clk] getNet] getITerms]
 if {[llength $port_loads] != 1 || ![string match BUF* [[[[lindex $port_loads 0] getInst] getMaster] getName]]} {
     error "clock_tree: core_clk does not drive a single root buffer"
@@ -251,14 +274,14 @@ puts "clock_tree: [llength $drivers] gate drivers, [remove_idle_buffers $block [
 # Add chain buffers until each gate's registers arrive as before, within
 # half a buffer
 set chain_buffers 0
-for {set pass 0} {$pass < 4} {incr pass} {
+for {set pass 0} {$pass < 6} {incr pass} {
     estimate_parasitics -placement
     set changes 0
     set worst 0.0
     foreach gate $coarse_gates {
         set missing [expr {[dict get $before $gate] - [mean_arrival [dict get $gate_sinks $gate]]}]
         set worst [expr {max($worst, abs($missing))}]
-        set count [expr {round($missing / 18.0)}]
+        set count [expr {round($missing / 28.0)}]
         for {set k 0} {$k < $count} {incr k} {
             delay_after $block $gate "[string map {. _ / _ \\ {} \[ {} \] {}} [$gate getName]]_delay_$chain_buffers"
             incr chain_buffers
@@ -274,6 +297,21 @@ for {set pass 0} {$pass < 4} {incr pass} {
         break
     }
 }
+
+# Trim each gate still more than 7 ps early with one small buffer
+estimate_parasitics -placement
+foreach gate $coarse_gates {
+    if {[dict get $before $gate] - [mean_arrival [dict get $gate_sinks $gate]] > 7.0} {
+        delay_after $block $gate "[string map {. _ / _ \\ {} \[ {} \] {}} [$gate getName]]_delay_$chain_buffers" BUFx2_ASAP7_75t_L
+        incr chain_buffers
+    }
+}
+# Report the arrivals and keep the new buffers through the repairs
+estimate_parasitics -placement
+foreach gate $coarse_gates {
+    puts [format "clock_tree: %s registers at %.1f ps, %.1f ps before" [$gate getName] \
+        [mean_arrival [dict get $gate_sinks $gate]] [dict get $before $gate]]
+}
 foreach inst [$block getInsts] {
     if {[string match *_delay_* [$inst getName]] || [string match clock_gate_driver_* [$inst getName]]} {
         set_dont_touch [$inst getName]
@@ -282,21 +320,8 @@ foreach inst [$block getInsts] {
 
 # Count the cells between each coarse gate and the clock port
 set gate_depths [dict create]
-foreach inst [$block getInsts] {
-    if {![regexp {[./]u_icg$} [$inst getName]]} {
-        continue
-    }
-    set depth 0
-    set net [[$inst findITerm CLK] getNet]
-    while {[llength [$net getBTerms]] == 0 && $depth < 20} {
-        set driver [net_driver $net]
-        if {$driver eq "NULL"} {
-            break
-        }
-        incr depth
-        set net [[[$driver getInst] findITerm A] getNet]
-    }
-    dict incr gate_depths $depth
+foreach gate $all_coarse_gates {
+    dict incr gate_depths [gate_depth $gate]
 }
 dict for {depth count} $gate_depths {
     puts "clock_tree: $count coarse gates $depth cells below the port"

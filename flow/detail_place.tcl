@@ -104,22 +104,43 @@ proc buffer_by_tile {block net master_name tile prefix} {
 }
 
 # Give scan_en a tree by location: a leaf buffer for every 8.64 um tile of
-# scan enable pins, and a buffer for every 43.2 um tile of leaves. Repair
-# then buffers the wire from the port to them.
-set scan_port_net [[$block findBTerm scan_en] getNet]
+# scan enable pins, and a buffer for every 43.2 um tile of leaves. The
+# buffers that placement put on the net are taken out first, and repair
+# then buffers the wire from the port to the branches.
 set scan_enable_net NULL
-set scan_enable_loads 0
-foreach iterm [$scan_port_net getITerms] {
-    if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-        set net [[[$iterm getInst] findITerm Y] getNet]
-        if {[llength [$net getITerms]] > $scan_enable_loads} {
-            set scan_enable_net $net
-            set scan_enable_loads [llength [$net getITerms]]
-        }
+foreach iterm [[[$block findBTerm scan_en] getNet] getITerms] {
+    if {[string match port_buffer_* [[$iterm getInst] getName]]} {
+        set scan_enable_net [[[$iterm getInst] findITerm Y] getNet]
     }
 }
 if {$scan_enable_net eq "NULL"} {
     error "3_detail_place: scan_en has no port buffer"
+}
+set pending {}
+foreach iterm [$scan_enable_net getITerms] {
+    if {![$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        lappend pending [$iterm getInst]
+    }
+}
+set removed 0
+while {[llength $pending] > 0} {
+    set buffer [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set output [[$buffer findITerm Y] getNet]
+    foreach iterm [$output getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+            lappend pending [$iterm getInst]
+        } else {
+            $iterm disconnect
+            $iterm connect $scan_enable_net
+        }
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+    incr removed
 }
 set scan_leaves [buffer_by_tile $block $scan_enable_net BUFx4_ASAP7_75t_R [um 8.64] scan_enable_leaf]
 set scan_branches [buffer_by_tile $block $scan_enable_net BUFx8_ASAP7_75t_R [um 43.2] scan_enable_branch]
@@ -127,7 +148,7 @@ global_connect
 foreach buffer [concat $scan_leaves $scan_branches] {
     set_dont_touch [$buffer getName]
 }
-puts "3_detail_place: scan_en tree of [llength $scan_branches] branch and [llength $scan_leaves] leaf buffers"
+puts "3_detail_place: scan_en tree of [llength $scan_branches] branch and [llength $scan_leaves] leaf buffers, $removed placement buffers removed"
 
 # Repair slew, capacitance and fanout. The case analysis on scan_en is lifted
 # meanwhile, because repair passes over a constant net and the scan flops

@@ -92,7 +92,7 @@ test-check-floorplan: $(LAYOUT_DIR)/2_global_place.odb
 	fi
 
 # Layout picture
-LAYOUT_PICTURE_DEF ?= $(LAYOUT_DIR)/3_detail_place.def
+LAYOUT_PICTURE_DEF ?= $(LAYOUT_DIR)/final.def
 
 .PHONY: picture
 picture: $(LAYOUT_PICTURE_DEF)

@@ -15,7 +15,6 @@ write_guides $layout_dir/5_global_route.guide
 estimate_parasitics -global_routing
 global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
-set_max_transition 250 [current_design]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup

@@ -16,9 +16,10 @@ Floorplan
 The core was sized from the netlist: 9,087 um2 of cells (every flop counted
 at its scan twin's size) and 14,348 um2 of macros at 53% give 44,217 um2, so
 a 1.5:1 core is 171.7 um east-west by 257.0 um north-south. The die adds
-2.16 um on each side. The action store stands flush with the north edge and
-15.03 um from the east edge, with 10.01 um channels between slices 0 and 1
-and between slices 2 and 3. The descriptor copies stand against the west
+2.16 um on each side. This outline is now frozen in ``flow/settings.tcl``,
+and later netlists are laid out in it. The action store stands flush with
+the north edge and 15.03 um from the east edge, with 10.01 um channels
+between slices 0 and 1 and between slices 2 and 3. The descriptor copies stand against the west
 edge from the south corner.
 
 ``make check-floorplan`` passed on the placed design: utilization 54.3% of
@@ -149,10 +150,10 @@ sign-off's routing check (opens, shorts, markers) passed on runs B and C. The
 estimated congestion (RUDY) of the placed design is drawn by
 ``PICTURE_CONGESTION=1`` with the layout picture.
 
-Bump feed points for the grid are written to
-``build/layout/power_sources.toml`` (105 on VDD, 90 on VSS, three points on
-each M9 strap under a 16 um pad, each rail's bumps 50 um apart, the rails
-offset by 25 um).
+Bump feed points for the grid are written to ``power_sources.toml`` in the
+layout folder, and a copy is committed as ``signoff/power_sources.toml``
+(105 on VDD, 90 on VSS, three points on each M9 strap under a 16 um pad,
+each rail's bumps 50 um apart, the rails offset by 25 um).
 
 What failed or was not checked
 ------------------------------
@@ -170,3 +171,7 @@ What failed or was not checked
   check by 11 ps.
 - The coarse gates miss the depth of the plan, as described above.
 - The IR drop was not analyzed, and the GDS was not run through DRC or LVS.
+
+The second layout (``runs/layout2.rst``) takes up the scan enable slew, the
+depth of the coarse gates, the IR drop and the decks on the netlist of the
+idle-power RTL.

@@ -3,7 +3,6 @@
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set def_file $::env(PICTURE_DEF)
 set image_file $::env(PICTURE_PNG)
-set image_width 800
 puts "picture: $def_file to $image_file"
 
 # Read the views and the layout
@@ -17,6 +16,11 @@ foreach lef [split [string trim [read $channel]] "\n"] {
 }
 close $channel
 read_def $def_file
+
+# Keep the picture within 800 px on its longer side
+set image_size 800
+set die [[ord::get_db_block] getDieArea]
+set image_width [expr {int($image_size * min(1.0, double([$die dx]) / [$die dy]))}]
 
 # Leave out the supply grid and the names
 set options {}
