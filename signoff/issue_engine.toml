@@ -1,6 +1,9 @@
 include = ["signoff/issue_engine.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
+# Time-outs for a 54,000-cell block on a shared machine
+patience = 3
+
 # Synthesis netlist and final layout
 [files]
 synth = "build/synth/issue_engine.v"
