@@ -116,7 +116,8 @@ ci:
 # Project sign-off scripts
 .PHONY: signoff-scripts
 signoff-scripts:
-	GATE_SIM=$(GATE_SIM) PNR_SHELL=$(PNR_SHELL) bash scripts/signoff_scripts.sh
+	GATE_SIM=$(abspath $(GATE_SIM)) PNR_SHELL=$(PNR_SHELL) SIM_FOURSTATE="$(SIM_FOURSTATE)" RTL_FILES="$(RTL_FILES)" \
+	    THREADS=$(THREADS) bash scripts/signoff_scripts.sh
 
 # Simulation, layout and protocol models
 include $(wildcard tb/tb.mk flow/flow.mk model/model.mk)

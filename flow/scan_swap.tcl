@@ -38,6 +38,46 @@ foreach inst [$block getInsts] {
     incr swapped
 }
 
+# Open the clock gates that synthesis added in shift. Their test pins come
+# tied low from synthesis, so the flops behind them would not shift.
+set regated 0
+set dropped_ties 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set test_pin [$inst findITerm SE]
+    set tie_net [$test_pin getNet]
+    if {$tie_net eq $scan_enable} {
+        continue
+    }
+    $test_pin disconnect
+    $test_pin connect $scan_enable
+    incr regated
+    if {$tie_net eq "NULL"} {
+        continue
+    }
+
+    # Remove a tie cell that drives nothing now
+    set loads 0
+    set driver NULL
+    foreach iterm [$tie_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        } else {
+            incr loads
+        }
+    }
+    if {$loads == 0 && [llength [$tie_net getBTerms]] == 0} {
+        if {$driver ne "NULL"} {
+            odb::dbInst_destroy $driver
+            incr dropped_ties
+        }
+        odb::dbNet_destroy $tie_net
+    }
+}
+puts "scan_swap: $regated clock gates moved onto scan_en, $dropped_ties tie cells removed"
+
 # Refuse flops that have no scan twin
 foreach inst [$block getInsts] {
     set master_name [[$inst getMaster] getName]

@@ -64,7 +64,8 @@ run_check clock_report 'clock_[a-z_]*_insertion_max_ps\|clock_[a-z_]*_skew_setup
   python3 scripts/clock_report.py "$FINAL_DEF" "$SDC" "${clock_args[@]}" --out "$OUT/clock_report"
 run_check check_size 'cells\|macros' python3 scripts/check_size.py "$FINAL_NETLIST"
 run_check check_vt 'slvt_pct' python3 scripts/check_vt.py "$FINAL_NETLIST"
-run_check xcheck '[a-z_]*' bash scripts/xcheck.sh
+run_check xcheck_rtl '[a-z_]*' bash scripts/xcheck.sh
+run_check xcheck_netlist '[a-z_]*' bash scripts/xcheck.sh "$FINAL_NETLIST"
 
 echo
 for line in "${summary[@]}"; do
