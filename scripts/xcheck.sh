@@ -35,7 +35,9 @@ else
             design="$design $copy"
         done
     done
-    design="$design $netlist"
+    # Leave out the physical cells (taps, fill and decaps), which have no pins and no model
+    grep -vE '^ *(TAPCELL|FILLER|DECAP)[A-Za-z0-9_]* [^ ]+ \(\);$' "$netlist" >"$out/netlist.v"
+    design="$design $out/netlist.v"
     extra="-nospecify"
 fi
 
