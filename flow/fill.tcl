@@ -2,7 +2,7 @@
 
 source [file join [file dirname [info script]] lib.tcl]
 
-load_stage 6_detail_route 1
+load_stage 6_eco 1
 
 # Fill every gap in the rows with decap and filler cells of each threshold,
 # since a gap beside a cell must be filled with its implant

@@ -1,10 +1,11 @@
 # Layout flow
 
 LAYOUT_DIR ?= build/layout
+ECO_SPEF_DIR ?=
 LAYOUT_SDC := constraints/issue_engine.sdc
 LAYOUT_COMMON := flow/lib.tcl flow/settings.tcl $(SDC_FILES) $(KIT_DIR)/macro_lef.txt $(KIT_DIR)/macro_lib.txt
 LAYOUT_ENV := LAYOUT_DIR=$(LAYOUT_DIR) NETLIST=$(SYNTH_NETLIST) SDC_FILE=$(LAYOUT_SDC) \
-    MACRO_LEF_LIST=$(KIT_DIR)/macro_lef.txt MACRO_LIB_LIST=$(KIT_DIR)/macro_lib.txt
+    MACRO_LEF_LIST=$(KIT_DIR)/macro_lef.txt MACRO_LIB_LIST=$(KIT_DIR)/macro_lib.txt ECO_SPEF_DIR=$(ECO_SPEF_DIR)
 
 # Run one stage script and keep its log
 define layout_stage
@@ -47,7 +48,11 @@ $(LAYOUT_DIR)/5_global_route.odb: $(LAYOUT_DIR)/4_clock_tree.odb $(STAMP)/layout
 $(LAYOUT_DIR)/6_detail_route.odb: $(LAYOUT_DIR)/5_global_route.odb $(STAMP)/layout_detail_route.sha
 	$(call layout_stage,6_detail_route,detail_route)
 
-$(LAYOUT_DIR)/7_fill.odb: $(LAYOUT_DIR)/6_detail_route.odb $(STAMP)/layout_fill.sha
+# Routed ECO, on sign-off's parasitics where ECO_SPEF_DIR holds them
+$(LAYOUT_DIR)/6_eco.odb: $(LAYOUT_DIR)/6_detail_route.odb $(STAMP)/layout_eco.sha
+	$(call layout_stage,6_eco,eco)
+
+$(LAYOUT_DIR)/7_fill.odb: $(LAYOUT_DIR)/6_eco.odb $(STAMP)/layout_fill.sha
 	$(call layout_stage,7_fill,fill)
 
 $(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/7_fill.odb flow/gds_merge.py
@@ -61,12 +66,13 @@ $(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/7_fill.odb flow/gds_merge.py
 $(LAYOUT_DIR)/final.def: $(LAYOUT_DIR)/7_fill.odb $(LAYOUT_DIR)/final.gds $(STAMP)/layout_final.sha
 	$(call layout_stage,8_final,final)
 
-.PHONY: floorplan place detail-place cts route gds layout
+.PHONY: floorplan place detail-place cts route eco gds layout
 floorplan: $(LAYOUT_DIR)/1_floorplan.odb
 place: $(LAYOUT_DIR)/2_global_place.odb
 detail-place: $(LAYOUT_DIR)/3_detail_place.odb
 cts: $(LAYOUT_DIR)/4_clock_tree.odb
 route: $(LAYOUT_DIR)/6_detail_route.odb
+eco: $(LAYOUT_DIR)/6_eco.odb
 gds: $(LAYOUT_DIR)/final.gds
 layout: $(LAYOUT_DIR)/final.def
 

@@ -1,0 +1,171 @@
+# Routed ECO stage
+
+source [file join [file dirname [info script]] lib.tcl]
+
+load_stage 6_detail_route 1
+set block [ord::get_db_block]
+
+# Read parasitics
+# Sign-off's own SPEF is read per corner where a sign-off run has left it,
+# because the flow's extraction reads setup more kindly than sign-off does.
+set spef_dir ""
+if {[info exists ::env(ECO_SPEF_DIR)]} {
+    set spef_dir $::env(ECO_SPEF_DIR)
+}
+if {$spef_dir ne "" && [file exists $spef_dir/SS.spef] && [file exists $spef_dir/FF.spef]} {
+    read_spef -corner slow $spef_dir/SS.spef
+    read_spef -corner fast $spef_dir/FF.spef
+    puts "6_eco: parasitics from $spef_dir"
+} else {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    puts "6_eco: parasitics from the flow's extraction"
+}
+report_stage 6_eco_before
+
+# Record cells and pins before the edits
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    return [lsort $pins]
+}
+
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    dict set pins_before [$net getName] [net_pins $net]
+}
+
+remove_fillers
+global_route -start_incremental
+
+# Free the port buffers and the scan enable tree
+# Both are kept under dont_touch by the earlier stages. They are freed here
+# because most of the slew misses are on their outputs, and held again below.
+set held {}
+foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch] && [regexp {^(port_buffer_|scan_enable_leaf_|scan_enable_branch_)} [$inst getName]]} {
+        lappend held [$inst getName]
+        unset_dont_touch [$inst getName]
+    }
+}
+puts "6_eco: [llength $held] port and scan enable buffers freed"
+
+# Repair slew
+# The case analysis on scan_en is lifted so that repair sees its pins, and
+# 10% of the 320 ps limit is kept in hand for the wires of new buffers,
+# which are estimated until they are extracted at the final stage.
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports scan_en]
+
+# Repair setup and functional hold
+# Hold takes a margin of 1 ps only: at 5 ps the first round padded every
+# endpoint within 5 ps and added 2,295 buffers for 13 failing endpoints.
+repair_timing -setup -setup_margin 5
+repair_timing -hold -hold_margin 1
+
+# Repair shift hold
+# The functional constraints cut hold from scan_in and to scan_out. Those
+# cuts are taken back and the shift constraints read on top, so that the
+# path from scan_in to each chain head gets its hold buffers.
+report_stage 6_eco_func
+unset_path_exceptions -hold -from [get_ports {scan_in[*]}]
+unset_path_exceptions -hold -to [get_ports {scan_out[*]}]
+unset_case_analysis [get_ports scan_en]
+read_sdc [file join [file dirname $::env(SDC_FILE)] shift.sdc]
+repair_timing -hold -hold_margin 1
+report_stage 6_eco_shift
+
+# Hold the freed buffers again
+foreach name $held {
+    if {[$block findInst $name] ne "NULL"} {
+        set_dont_touch $name
+    }
+}
+
+# Legalize new and resized cells only
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} {
+        continue
+    }
+    lassign [dict get $before $name] master location status
+    if {[[$inst getMaster] getName] eq $master && $status eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Find the nets whose pins changed or moved
+set touched {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set changed 1
+    if {[dict exists $before $name]} {
+        lassign [dict get $before $name] master location status
+        set changed [expr {[[$inst getMaster] getName] ne $master || [$inst getLocation] ne $location}]
+    }
+    if {!$changed} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set name [$net getName]
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+        dict set touched $name $net
+    }
+}
+
+# Take up the wires of those nets
+set destroyed 0
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr destroyed
+    }
+}
+puts "6_eco: [dict size $touched] nets touched, $destroyed wires taken up"
+global_connect
+
+# Route the touched nets
+global_route -end_incremental
+detailed_route -output_drc $layout_dir/6_eco_drc.rpt \
+    -bottom_routing_layer M2 -top_routing_layer $top_signal_layer -verbose 1
+
+# Count what the router left
+set markers 0
+set report [open $layout_dir/6_eco_drc.rpt]
+foreach line [split [read $report] "\n"] {
+    if {[string match "violation type:*" $line]} {
+        incr markers
+    }
+}
+close $report
+puts "6_eco: $markers router violations"
+
+save_stage 6_eco
