@@ -1,0 +1,108 @@
+Runs
+====
+
+Each run that decided something has a record beside this page. The table
+gives the stage each run reached and its main figures. Setup and hold are
+worst slacks at SS and FF, from sign-off where it ran and from the flow's
+own timing otherwise (marked "flow"). Overflow is the global router's, as
+the share of the die above 100% after repair. Area is the standard cell
+area, with the core at 44,125 um2 since the outline was frozen.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 14 12 10 10 10 8 12
+
+   * - Run, record
+     - Commit
+     - Stage reached
+     - Setup (ps)
+     - TNS (ns)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - First synthesis, ``synth.rst``
+     - 49748ce
+     - synthesis, 24 contexts
+     - +3 (estimate), -96.6 (unbuffered)
+     - -41.9
+     -
+     -
+     -
+     - 5,559
+   * - Timing fixes, ``synth.rst``
+     - 33688b2
+     - synthesis, 32 contexts
+     - +3 (estimate), -56.0 (unbuffered)
+     - -1.24
+     -
+     -
+     -
+     - 7,804
+   * - Idle gating, ``idle_power.rst``
+     - 771d655
+     - synthesis
+     - +7.8 (estimate), -40.3 (unbuffered)
+     - -0.06
+     -
+     -
+     -
+     - 7,890
+   * - Layout A, ``place.rst``
+     - 33688b2
+     - routed
+     - +144.6 (flow)
+     - 0
+     - -48.4 (flow)
+     - not recorded
+     - 0 router
+     -
+   * - Layout B, ``place.rst``
+     - 33688b2
+     - routed, sign-off slack
+     - +47.0
+     - 0
+     - +0.5
+     - not recorded
+     - 0 router
+     -
+   * - Layout C, ``place.rst``
+     - 33688b2
+     - routed, sign-off without the function group
+     - +65.2
+     - 0
+     - +5.0
+     - 4.2%
+     - pass
+     - 10,898
+   * - Layout D, ``layout2.rst``
+     - 771d655
+     - routed, flow timing
+     - +120.1 (flow)
+     - 0
+     - -29.5 (flow)
+     - 9.3%
+     - 0 router
+     - 25,265 (with fill and taps)
+   * - Layout E, ``layout2.rst``
+     - 771d655
+     - routed, sign-off groups
+     - -108.3
+     -
+     - -12.7
+     - 9.7%
+     - 0 router
+     - 25,911 (with fill and taps)
+   * - Layout F, ``layout2.rst``
+     - c047d66
+     - routed, GDS, whole sign-off
+     - -28.1
+     -
+     - -21.9
+     - 10.2%
+     - pass
+     - 25,470 (with fill and taps)
+
+The sign-off figures of layout C come from the run recorded as the probe in
+``place.rst``, which left out the function group. Layout C was made from the
+RTL before the idle gating change, so it was not carried on.
