@@ -93,15 +93,25 @@ area, with the core at 44,125 um2 since the outline was frozen.
      - 9.7%
      - 0 router
      - 25,911 (with fill and taps)
-   * - Layout F, ``layout2.rst``
+   * - Layout F, ``layout2.rst``, ``signoff_f.rst``
      - c047d66
      - routed, GDS, whole sign-off
      - -28.1
-     -
+     - 0.03
      - -21.9
      - 10.2%
      - pass
      - 25,470 (with fill and taps)
+
+   * - Layout G, ``signoff_g.rst``
+     - this commit
+     - routed, ECO, GDS, whole sign-off
+     - -114.8
+     - 0.41
+     - pass
+     - not recorded
+     - LVS pass
+     - not recorded
 
 The sign-off figures of layout C come from the run recorded as the probe in
 ``place.rst``, which left out the function group. Layout C was made from the

@@ -14,52 +14,51 @@ descriptor copies.
 
 ## Targets and results
 
-Figures are from layout F (RTL of commit 771d655, flow of commit c047d66),
-whose whole sign-off run is recorded in [runs/signoff_f.rst](runs/signoff_f.rst),
-and from the bench and synthesis of the same RTL. Figures that pass through
-the SRAMs rest on their typical-only views and are estimates.
+Figures are from layout G, built by the flow of this commit from the RTL of
+commit 771d655 ([runs/signoff_g.rst](runs/signoff_g.rst)), and from the
+bench and synthesis of the same RTL. Layout F, one change of the flow
+earlier, met timing more nearly and is recorded beside it
+([runs/signoff_f.rst](runs/signoff_f.rst)). Figures that pass through the
+SRAMs rest on their typical-only views and are estimates.
 
-| Target (specification) | Measured | Met |
-|---|---|---|
-| Core clock 900 MHz (1.111 ns), setup at SS with 5% OCV and 33 ps uncertainty | -28.1 ps at 2 endpoints, output setup -20.5 ps at 4 | no |
-| Hold at FF and SS, 8 ps uncertainty | -21.9 ps at FF at 6 endpoints, -3.2 ps in shift from `scan_in[0]` | no |
-| Slew and capacitance within Liberty's limits | 162 pins over 320 ps at SS, in the east strip | no |
-| Port budgets (dp 444 ps, mx 611 ps, pd 555 ps, ahb 1.5 ns) | held by the SDC; the output misses above are on `dp_action_word` | no |
-| About 50,000 cells | 53,935 synthesized at 32 contexts | yes |
-| At most 12 SRAM macros, no withdrawn 256x256 shape | 10 (8 x 256x128, 2 x 64x256), none | yes |
-| SLVT at most 25% of cells | 0% | yes |
-| At least 90% of flops behind clock gates | 98.9% | yes |
-| Idle standard-cell power at most 15% of full load | 4.40% (1.24 of 28.17 mW, SS, flow parasitics) | yes |
-| Static IR drop at most 2.5% per rail | IR_FIGURE | yes |
-| One packet per 12 cycles sustained | 11.03 cycles, mean residence 351 cycles | yes |
-| Action latency at most 5 cycles | 4 cycles | yes |
-| DRC and LVS (ASAP7: no class beyond a stock block's) | pass, pass | yes |
-| Bench on RTL and netlists, coverage, mutants | pass; 100% lines and branches; 29 of 30 and 19 of 20 mutants | yes |
-| Equivalence, crossings, structure | pass | yes |
-| Scan shift through every chain | fails on layout F, whose 1,020 inferred clock gates had their test pin tied low; fixed in the flow since, not yet rerun | no |
-
+| Target (specification) | Layout G | Layout F | Met |
+|---|---|---|---|
+| Core clock 900 MHz (1.111 ns), setup at SS with 5% OCV and 33 ps uncertainty | -114.8 ps at 8 endpoints | -28.1 ps at 2 | no |
+| Port budgets (dp 444 ps, mx 611 ps, pd 555 ps, ahb 1.5 ns) | -234.9 ps at 32 `dp_action_word` outputs | -20.5 ps at 4 | no |
+| Hold at SS, TT and FF, 8 ps uncertainty | pass | -21.9 ps at 6 endpoints | yes (G) |
+| Slew and capacitance within Liberty's limits | 394 pins over 320 ps | 162 pins | no |
+| Clock slew and port-register skew | not finished | 224.6 ps slew, 61.6 ps skew | no |
+| About 50,000 cells | 53,935 synthesized at 32 contexts | same | yes |
+| At most 12 SRAM macros, no withdrawn 256x256 shape | 10, none | same | yes |
+| SLVT at most 25% of cells | 0% | 0% | yes |
+| At least 90% of flops behind clock gates | 98.9% | 98.9% | yes |
+| Idle standard-cell power at most 15% of full load | 4.25% | 4.40% | yes |
+| Static IR drop at most 2.5% per rail | not finished | 1.76% (11.1 mV) | yes (F) |
+| One packet per 12 cycles sustained | 11.03 cycles at a mean residence of 351 | same | yes |
+| Action latency at most 5 cycles | 4 cycles | same | yes |
+| DRC and LVS (no class of error beyond a stock block's) | LVS pass, DRC not finished | pass, pass | yes (F) |
+| Bench on RTL and netlists, coverage, mutants | pass; 100% lines and branches; 29 of 30 and 19 of 20 | same, gate level pass | yes |
+| Equivalence, RTL match, crossings, structure | pass | pass | yes |
+| Scan shift through every chain | pass | fail | yes (G) |
 
 ## Status
 
 The design is **not signed off**. The RTL, bench, protocol models,
-constraints and the flow from synthesis to GDS, ECO and hand-off views are
-complete and build from this checkout. Sign-off of layout F passes every
-check but `slack` and `electrical`, and both misses sit in the fenced east
-strip, where the 524 output registers, their port buffers and the scan
-enable tree share too little room. The open items, each with its figure,
-are in [signoff/pending](signoff/pending), and the runs that led here are
-in [runs/](runs/README.rst).
+constraints and the flow from synthesis through the routed ECO to GDS and
+the hand-off views are complete and build from this checkout, and CI
+(`make ci`) passes. Sign-off passes every function, logic, layout and deck
+check that has finished, and fails `slack`, `electrical` and `clocks`. All
+three misses sit in the fenced east strip, where the 524 action output
+registers, their port buffers and the scan enable and clock nets share too
+little room, so repair buffers land outside the fence, far from their
+loads. Three attempts have missed there (fences, a scan enable tree, a
+routed ECO), and the next is a wider strip. The open items, each with its
+figure, are in [signoff/pending](signoff/pending), and the runs are in
+[runs/](runs/README.rst).
 
-Since layout F the flow has gained two changes whose layout has not yet
-been signed off: the scan swap moves the test pins of the clock gates that
-synthesis adds onto `scan_en`, and a routed ECO stage repairs slew, setup
-and hold on the routed database. The coarse clock gates stand two to six
-cells below the clock port instead of the planned two or three
-([runs/layout2.rst](runs/layout2.rst) gives the attempt and why it was
-dropped).
-
+The coarse clock gates stand two to six cells below the clock port, not
+within the planned two or three ([runs/layout2.rst](runs/layout2.rst)).
 The RTL proposed for freeze is that of commit 771d655, at 32 contexts.
-
 
 ## Building
 
