@@ -110,7 +110,7 @@ area, with the core at 44,125 um2 since the outline was frozen.
      - 0.41
      - pass
      - not recorded
-     - LVS pass
+     - pass
      - not recorded
 
 The sign-off figures of layout C come from the run recorded as the probe in

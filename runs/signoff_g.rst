@@ -35,7 +35,10 @@ written (the clock and constraint checks take over an hour)::
 Hold now passes in every mode and corner, the shift hold from
 ``scan_in[0]`` included. Lock, rebuilt, coverage, design, size,
 placement, structure, bench, grid, macros, crossings, equivalence,
-mutants, LVS, parasitics, corners and the RTL match passed.
+mutants, LVS, parasitics, corners, the RTL match, gate-level simulation,
+power, IR (1.76% on VSS and 0.66% on VDD, estimates), DRC and routing
+passed. The clocks, sdc, constrained and exceptions checks were still
+running when this record was written.
 
 .. list-table::
    :header-rows: 1

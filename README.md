@@ -27,16 +27,16 @@ SRAMs rest on their typical-only views and are estimates.
 | Port budgets (dp 444 ps, mx 611 ps, pd 555 ps, ahb 1.5 ns) | -234.9 ps at 32 `dp_action_word` outputs | -20.5 ps at 4 | no |
 | Hold at SS, TT and FF, 8 ps uncertainty | pass | -21.9 ps at 6 endpoints | yes (G) |
 | Slew and capacitance within Liberty's limits | 394 pins over 320 ps | 162 pins | no |
-| Clock slew and port-register skew | not finished | 224.6 ps slew, 61.6 ps skew | no |
+| Clock slew and port-register skew | not finished when recorded | 224.6 ps slew, 61.6 ps skew | no |
 | About 50,000 cells | 53,935 synthesized at 32 contexts | same | yes |
 | At most 12 SRAM macros, no withdrawn 256x256 shape | 10, none | same | yes |
 | SLVT at most 25% of cells | 0% | 0% | yes |
 | At least 90% of flops behind clock gates | 98.9% | 98.9% | yes |
 | Idle standard-cell power at most 15% of full load | 4.25% | 4.40% | yes |
-| Static IR drop at most 2.5% per rail | not finished | 1.76% (11.1 mV) | yes (F) |
+| Static IR drop at most 2.5% per rail | 1.76% on VSS, 0.66% on VDD | 1.76% (11.1 mV) | yes |
 | One packet per 12 cycles sustained | 11.03 cycles at a mean residence of 351 | same | yes |
 | Action latency at most 5 cycles | 4 cycles | same | yes |
-| DRC and LVS (no class of error beyond a stock block's) | LVS pass, DRC not finished | pass, pass | yes (F) |
+| DRC and LVS (no class of error beyond a stock block's) | pass, pass | pass, pass | yes |
 | Bench on RTL and netlists, coverage, mutants | pass; 100% lines and branches; 29 of 30 and 19 of 20 | same, gate level pass | yes |
 | Equivalence, RTL match, crossings, structure | pass | pass | yes |
 | Scan shift through every chain | pass | fail | yes (G) |
