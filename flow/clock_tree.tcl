@@ -337,6 +337,7 @@ repair_timing -setup
 # Leave 10 ps of hold in hand, because the fast corner's figures move by
 # that much from these estimates to extraction
 repair_timing -hold -hold_margin 10
+adopt_into_fences
 detailed_placement
 check_placement -verbose
 global_connect

@@ -164,6 +164,7 @@ repair_tie_fanout -separation 2 TIELOx1_ASAP7_75t_R/L
 repair_tie_fanout -separation 2 TIEHIx1_ASAP7_75t_R/H
 
 # Legalize
+adopt_into_fences
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -7,7 +7,7 @@ set block [ord::get_db_block]
 
 # Read parasitics
 # Sign-off's own SPEF is read per corner where a sign-off run has left it,
-# because the flow's extraction reads setup more kindly than sign-off does.
+# and the flow's extraction is read otherwise.
 set spef_dir ""
 if {[info exists ::env(ECO_SPEF_DIR)]} {
     set spef_dir $::env(ECO_SPEF_DIR)
@@ -17,8 +17,7 @@ if {$spef_dir ne "" && [file exists $spef_dir/SS.spef] && [file exists $spef_dir
     read_spef -corner fast $spef_dir/FF.spef
     puts "6_eco: parasitics from $spef_dir"
 } else {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    extract_and_annotate $layout_dir/6_eco_before.spef
     puts "6_eco: parasitics from the flow's extraction"
 }
 report_stage 6_eco_before
@@ -105,6 +104,7 @@ foreach inst [$block getInsts] {
         lappend locked $inst
     }
 }
+adopt_into_fences
 detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED

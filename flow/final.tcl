@@ -11,7 +11,5 @@ write_verilog -include_pwr_gnd $layout_dir/final_pg.v
 save_stage 8_final
 
 # Time on extracted parasitics
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $layout_dir/final.spef
+extract_and_annotate $layout_dir/final.spef
 report_stage 8_final

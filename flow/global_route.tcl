@@ -21,6 +21,7 @@ repair_timing -setup
 # Leave 10 ps of hold in hand, because the fast corner's figures move by
 # that much from these estimates to extraction
 repair_timing -hold -hold_margin 10
+adopt_into_fences
 detailed_placement
 global_route -end_incremental -congestion_report_file $layout_dir/5_congestion_repair.rpt
 write_guides $layout_dir/5_global_route.guide

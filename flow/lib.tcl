@@ -56,6 +56,26 @@ proc set_parasitics {} {
     set_wire_rc -clock -layer M5
 }
 
+# Extract the routed wires and time on them
+# The technology LEF gives the cut layers no resistance, so each takes the
+# platform's via resistance (kilohms in its RC script) first. Extraction only
+# writes the parasitics, and timing sees them once the SPEF is read back for
+# each corner.
+proc extract_and_annotate {spef} {
+    global platform_dir
+    set tech [ord::get_db_tech]
+    foreach line [split [read_file $platform_dir/setRC.tcl] "\n"] {
+        if {[regexp {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> cut kilohms]} {
+            [$tech findLayer $cut] setResistance [expr {$kilohms * 1000.0}]
+        }
+    }
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $spef
+    read_spef -corner slow $spef
+    read_spef -corner fast $spef
+}
+
 # Read the constraints and count the object queries that match nothing
 proc read_constraints {path} {
     set ::unmatched_queries {}
@@ -142,4 +162,73 @@ proc um {value} {
 
 proc dbu {value} {
     return [ord::dbu_to_microns $value]
+}
+
+# Adopt cells into the fence of their loads
+# The placer keeps every cell that is not in a fence's group out of the
+# fence. A buffer, gate or tree leaf that serves only fenced cells would be
+# pushed round the action array, far from its loads, so it joins their group
+# before each legalization. A cell that drives only ports joins the group of
+# its own driver.
+proc adopt_into_fences {} {
+    set block [ord::get_db_block]
+    if {[llength [$block getGroups]] == 0} {
+        return 0
+    }
+    set adopted 0
+    set changed 1
+    while {$changed} {
+        set changed 0
+        foreach inst [$block getInsts] {
+            set master [$inst getMaster]
+            if {[$inst getGroup] ne "NULL" || [$master isBlock]
+                || [regexp {^(TAP|FILL|DECAP|DFF|SDF|ICG|DHL|DLL)} [$master getName]]} {
+                continue
+            }
+            set group NULL
+            set outputs 0
+            set ok 1
+            foreach iterm [$inst getITerms] {
+                if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+                    continue
+                }
+                incr outputs
+                set net [$iterm getNet]
+                set loads 0
+                foreach load [$net getITerms] {
+                    if {[$load isOutputSignal]} {
+                        continue
+                    }
+                    incr loads
+                    set load_group [[$load getInst] getGroup]
+                    if {$load_group eq "NULL" || ($group ne "NULL" && $load_group ne $group)} {
+                        set ok 0
+                        break
+                    }
+                    set group $load_group
+                }
+                if {$ok && $loads == 0 && [llength [$net getBTerms]] > 0} {
+                    foreach input [$inst getITerms] {
+                        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+                            foreach source [[$input getNet] getITerms] {
+                                if {[$source isOutputSignal]} {
+                                    set group [[$source getInst] getGroup]
+                                }
+                            }
+                        }
+                    }
+                }
+                if {!$ok} {
+                    break
+                }
+            }
+            if {$ok && $outputs > 0 && $group ne "NULL"} {
+                $group addInst $inst
+                incr adopted
+                set changed 1
+            }
+        }
+    }
+    puts "fences: $adopted cells adopted"
+    return $adopted
 }

@@ -81,7 +81,77 @@ proc fence {block name box members} {
     foreach inst $members {
         $group addInst $inst
     }
-    puts "macro_place: [llength $members] registers fenced in $name"
+    puts "macro_place: [llength $members] cells fenced in $name"
+}
+
+proc is_repeater {inst} {
+    return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
+}
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return NULL
+}
+
+# Find the bank mux in front of a channel register: the first cell behind
+# its data pin, through repeaters, that reads a macro pin
+proc mux_cone {register} {
+    set cone {}
+    set net [[$register findITerm D] getNet]
+    while {$net ne "NULL"} {
+        set driver [driver_of $net]
+        if {$driver eq "NULL" || [[$driver getMaster] isBlock]} {
+            break
+        }
+        if {[is_repeater $driver]} {
+            lappend cone $driver
+            set net [[$driver findITerm A] getNet]
+            continue
+        }
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                set source [driver_of [$iterm getNet]]
+                if {$source ne "NULL" && [[$source getMaster] isBlock]} {
+                    lappend cone $driver
+                    break
+                }
+            }
+        }
+        break
+    }
+    return $cone
+}
+
+# Find the repeaters between an output register and its ports
+proc port_cone {register} {
+    set cone {}
+    set pending {}
+    foreach iterm [$register getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            lappend pending [$iterm getNet]
+        }
+    }
+    while {[llength $pending] > 0} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isInputSignal] && [is_repeater $inst]} {
+                set output [[$inst findITerm Y] getNet]
+                if {$output ne "NULL" && [llength [$output getBTerms]] > 0} {
+                    lappend cone $inst
+                }
+                if {$output ne "NULL"} {
+                    lappend pending $output
+                }
+            }
+        }
+    }
+    return $cone
 }
 
 set channel_members {{} {}}
@@ -90,15 +160,15 @@ foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[regexp {^u_action_store[./]channel_word_q\\?\[([0-9]+)\\?\]} $name -> bit]} {
         set channel [expr {$bit / 128 < 2 ? 0 : 1}]
-        lset channel_members $channel [concat [lindex $channel_members $channel] [list $inst]]
+        lset channel_members $channel [concat [lindex $channel_members $channel] [list $inst] [mux_cone $inst]]
     } elseif {[regexp {^u_action_store[./]out_(word|context|table|valid)_q} $name]} {
-        lappend strip_members $inst
+        lappend strip_members $inst {*}[port_cone $inst]
     }
 }
 foreach channel {0 1} box $channel_boxes {
     lassign $box x0 y0 x1 y1
     fence $block action_channel_$channel [list [expr {$x0 + $macro_halo_x}] $y0 [expr {$x1 - $macro_halo_x}] $y1] \
-        [lindex $channel_members $channel]
+        [lsort -unique [lindex $channel_members $channel]]
 }
 lassign $strip_box x0 y0 x1 y1
-fence $block action_strip [list [expr {$x0 + $macro_halo_x}] $y0 $x1 $y1] $strip_members
+fence $block action_strip [list [expr {$x0 + $macro_halo_x}] $y0 $x1 $y1] [lsort -unique $strip_members]
