@@ -1,9 +1,11 @@
 Design review
 =============
 
-The plan was reviewed once, before design work, against the requirements
-alone. Each finding below gives the case that failed, its severity, the fix
-that the specification now carries, and the test or run that covers it.
+The plan was first reviewed before design work, against the requirements
+alone. DR-12 to DR-14 came from a second reading of the plan, against the
+design as it stands. Each finding below gives the case that failed or could
+fail, its severity, the fix or the rule that the specification now carries,
+and the test or run that covers it.
 Bench runs are named by their plusargs (``test=NAME``), and runs of the flow
 by their record in ``runs/``.
 
@@ -112,6 +114,47 @@ by their record in ``runs/``.
      - Program length is residence from admission to retirement, and the
        workload is sized to it.
      - ``test=workload``
+   * - DR-12
+     - Stale acknowledge. A bus reset of one fabric cycle cuts a read or
+       write that the core has already taken, and the master starts a new
+       transfer on the next edge. If the slave took the old command's
+       acknowledge for the new one, a read would return the old data and a
+       write would get OKAY before it was done.
+     - serious
+     - No change. The wait of DR-6 (four fabric cycles of low acknowledge)
+       covers the latest old acknowledge with one cycle to spare. The
+       margin is derived in :doc:`specification`.
+     - ``test=ahb_reset``, reads and writes cut on every edge from the
+       request to past the transfer's end, at four clock phases: passes,
+       every next read returns its own word and every next write reads back
+   * - DR-13
+     - Credits at one match a cycle. A program of 12 tables at one packet
+       every 12 cycles holds a credit from the pick to the action word, and
+       32 credits with a reserve of four were estimated to keep the full
+       rate up to a crossbar latency of 25 cycles. The interface gave only
+       the 100-cycle limit.
+     - serious
+     - Open. The interface now states the full rate up to a crossbar
+       latency of 23 cycles, as measured, and the specification gives the
+       measured rate up to 95 cycles. Beyond 23 cycles a 12-table program
+       falls short of one packet every 12 cycles (16.5 cycles at 40). Full
+       rate up to the crossbar's 100-cycle limit needs about 112 credits
+       and a queue of the same depth, which is not in the RTL proposed for
+       freeze and is listed as open in the README.
+     - ``test=latency`` (``FIGURE full_rate_interval``, 12.000 cycles at 23)
+       and its two-port bursts, with no result dropped: passes.
+       ``make credit_sweep`` for the curve
+   * - DR-14
+     - Program readback during traffic. The descriptor and action memories
+       have one port each, so a readback that took the port would give the
+       datapath a wrong action word or the bus wrong data.
+     - serious
+     - No change to the design. The interface now says plainly that these
+       reads get ERROR unless the engine is disabled and idle.
+     - ``test=workload``, readbacks every few cycles at full load, then
+       disabled with packets inside, then idle: passes, every readback
+       refused until idle, every action word right, and OKAY with the
+       loaded data once idle
 
 Every bench run named above passes on the RTL and on the synthesized and
 routed netlists of layout F (sign-off's ``bench`` and ``gatesim``), and
@@ -120,4 +163,5 @@ tap rule of DR-8 passes in sign-off's ``placement`` check and in the early
 run in CI. The worst paths that DR-9 asks for are in ``runs/synth.rst``,
 ``runs/place.rst`` and ``runs/layout2.rst``. The protocol models added six
 scenarios of their own, which run in ``test=latency``, ``test=core_reset``
-and ``test=stray`` (``runs/model.rst``).
+and ``test=stray`` (``runs/model.rst``). The checks of DR-12 to DR-14 were
+added after layout F and have been run on the RTL only.

@@ -317,6 +317,13 @@ by that count, which covers the picks of the cycle before. At most 32
 matches are ever in flight, the result queue never fills with results of the
 engine's own requests, and the crossbar is never stalled.
 
+The credits bound the rate when results are slow. A program that needs one
+match a cycle, such as 12 tables at one packet every 12 cycles, keeps that
+rate while the crossbar answers within 23 cycles of the request. With slower
+results the rate falls, to 0.73 matches a cycle at 40 cycles and 0.31 at 95,
+and nothing else changes up to the stated limit of 100 cycles. The measured
+curve is in :doc:`specification`.
+
 Frame alignment
 ~~~~~~~~~~~~~~~
 
@@ -349,6 +356,9 @@ core reset reaches a context admitted after it.
    * - Memory crossbar
      - Exactly one result for each match request, within 100 cycles of the
        request at ``dp_match{p}_*``.
+   * - Memory crossbar
+     - For one match a cycle, results within 23 cycles of the request.
+       Slower results lower the rate (see `Credits`_).
    * - Datapath
      - Exactly one completion for each action word, within 100 cycles of
        ``dp_action_valid``.
@@ -501,7 +511,11 @@ positions and reserved bits return 0.
 Writes to ``STATUS`` and ``CONTEXTS`` get an OKAY response and have no
 effect. Positions marked "program" can be written only while ``CTRL.enable`` is 0
 and ``STATUS.idle`` is 1. The descriptor and action spaces can be read only
-then too. Otherwise the access gets an ERROR response and has no effect.
+then too, because each of their memories has one port, which the match and
+action paths use while the engine runs. Otherwise the access gets an ERROR
+response and has no effect. A refused read returns ERROR whether the engine
+is enabled or disabled with packets inside, never reaches the memory and
+does not disturb the traffic.
 
 Descriptor layout:
 
@@ -599,6 +613,9 @@ Meetings on one resource
      - Count unchanged, write mask ORed in, pending-write vector kept.
    * - Program write during traffic
      - Refused with an ERROR response.
+   * - Read of a descriptor or action word during traffic, or while
+       disabled with packets inside
+     - Refused with an ERROR response. The memory is not read.
    * - Admission and retirement of one context in one cycle
      - Cannot happen: a context is free from the cycle after its
        ``dp_retire_valid`` is driven.

@@ -340,6 +340,62 @@ reset. This way a reset of either side alone never leaves half a command or
 a stalled bus. Crossing paths are bounded with ``set_max_delay`` of at most
 1.111 ns.
 
+.. _spec-bus-reset:
+
+Bus reset and the stale acknowledge
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A bus reset can cut a transfer while the core is still carrying out its
+command, and the core can then acknowledge that command after the reset.
+The slave must not take this acknowledge for that of the next transfer. As
+:doc:`interface` states, the slave holds the next request until its
+synchronized acknowledge has been low for four ``fabric_clk`` cycles. The
+reset clears the count, so the next request rises on the fifth fabric edge
+after the reset at the earliest. An acknowledge seen on any of those edges
+starts the count again.
+
+The table counts from the fabric edge that samples ``ahb_hresetn`` low, on
+which the request falls.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 64 36
+
+   * - Step
+     - Latest, after the reset edge
+   * - The core still sees the request through its two-flop synchronizer
+     - two core cycles (2.2 ns)
+   * - The old command's acknowledge rises, on one of those core edges
+     - 2.2 ns
+   * - The first flop of the fabric synchronizer takes it
+     - first fabric edge (3.33 ns)
+   * - The second flop shows it to the count
+     - second fabric edge
+   * - The count sees it and starts again
+     - third fabric edge
+   * - The count reaches four without it
+     - fourth fabric edge
+
+An old acknowledge is therefore seen on the third edge at the latest, and
+the count runs to the fourth, which leaves one fabric cycle of margin. The
+length of the command does not add to this, because every step of the
+core-side responder, the acknowledge included, waits on the synchronized
+request. The slowest command, a memory read, is acknowledged on the third
+core edge that sees the request. If the request falls before then, the read
+ends without an acknowledge. Otherwise its acknowledge rises within the
+first two rows of the table. An acknowledge that is already high at the
+reset falls within three core cycles and holds the count at zero only until
+it has passed the synchronizer.
+
+The wait makes the first transfer after a cut three to five fabric cycles
+longer. ``test=ahb_reset`` cuts descriptor and action reads and slot writes
+with a reset of one fabric cycle on every edge from the request edge to past
+the end of the transfer, at four phases of ``fabric_clk`` a quarter of a core
+period apart, and drives the next transfer's address phase on the first edge
+after the reset. Every next read returns its own word, and every next write
+reads back. The next data phase takes 9 to 11 fabric cycles, against 6 on an
+idle bus.
+
 .. _spec-clock-gates:
 
 Clock gates
@@ -761,9 +817,55 @@ is a crossbar latency of 11 cycles. Each match ends in one action word and
 the store gives one word a cycle, so two matches a cycle last only in
 bursts, which the queue absorbs. At one match a cycle the reserve of four
 leaves 30 credits in use, which covers a round trip of 30 cycles, a crossbar
-latency of 25 cycles. Beyond it the ports issue about 30 to 32 matches per
-round trip, and at the crossbar's stated limit of 100 cycles that is about
-0.3 matches a cycle.
+latency of 25 cycles by this count. Measured, the full rate ends two cycles
+earlier, at 23. Beyond it the ports issue 30 to 33 matches per round trip,
+and at the crossbar's stated limit of 100 cycles that is about 0.3 matches a
+cycle.
+
+The table gives the measurement. The program has 12 tables without
+predecessors, named once on each port in a frame of 12 cycles, and packets
+are offered one every 12 cycles, so that the full rate is one match and one
+action word a cycle. The crossbar answers every request after a fixed
+latency, and the datapath completes every action 8 cycles after its word.
+The interval is the mean over 100 packets that retire after the first 32.
+You can repeat it with ``make credit_sweep`` (``+test=credit_sweep``, which is
+not one of the sign-off runs), and ``test=latency`` checks the interval at 23
+cycles (``FIGURE full_rate_interval``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Crossbar latency (cycles)
+     - Packet interval (cycles)
+     - Matches a cycle
+   * - 10
+     - 12.00
+     - 1.00
+   * - 20
+     - 12.00
+     - 1.00
+   * - 23
+     - 12.00
+     - 1.00
+   * - 24
+     - 12.01
+     - 1.00
+   * - 25
+     - 12.38
+     - 0.97
+   * - 30
+     - 13.44
+     - 0.89
+   * - 40
+     - 16.53
+     - 0.73
+   * - 60
+     - 26.27
+     - 0.46
+   * - 95
+     - 38.99
+     - 0.31
 
 Over a long run the engine completes at most one table a cycle, so a program
 at one packet every 12 cycles can apply at most 12 tables per packet on
