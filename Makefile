@@ -11,6 +11,8 @@ DESIGN := design.json
 SDC := constraints/func.sdc
 SDC_FILES := constraints/func.sdc constraints/shift.sdc constraints/issue_engine.sdc
 SIGNOFF_CONFIG := signoff/issue_engine.toml
+# --record renews runs/signoff.csv from a whole run
+SIGNOFF_FLAGS ?=
 
 KIT_DIR := build/kit
 SYNTH_DIR ?= build/synth
@@ -125,10 +127,10 @@ include flow/handoff.mk
 
 # Whole sign-off: layout to GDS, the sign-off command on every check, then the project's scripts
 .PHONY: signoff
-signoff: $(LAYOUT_DIR)/final.def
+signoff: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/8_final.rpt
 	@mkdir -p build/signoff
 	@status=0; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) 2>&1 | tee build/signoff/run.log || status=1; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) 2>&1 | tee build/signoff/run.log || status=1; \
 	$(MAKE) --no-print-directory signoff-scripts || status=1; \
 	exit $$status
 

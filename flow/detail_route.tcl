@@ -20,3 +20,4 @@ close $report
 puts "6_detail_route: $markers router violations"
 
 save_stage 6_detail_route
+write_def $layout_dir/6_detail_route.def

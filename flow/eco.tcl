@@ -7,7 +7,7 @@ set block [ord::get_db_block]
 
 # Read parasitics
 # Sign-off's own SPEF is read per corner where a sign-off run has left it,
-# and the flow's extraction is read otherwise.
+# and the extraction of the routed DEF otherwise.
 set spef_dir ""
 if {[info exists ::env(ECO_SPEF_DIR)]} {
     set spef_dir $::env(ECO_SPEF_DIR)
@@ -17,8 +17,7 @@ if {$spef_dir ne "" && [file exists $spef_dir/SS.spef] && [file exists $spef_dir
     read_spef -corner fast $spef_dir/FF.spef
     puts "6_eco: parasitics from $spef_dir"
 } else {
-    extract_and_annotate $layout_dir/6_eco_before.spef
-    puts "6_eco: parasitics from the flow's extraction"
+    read_parasitics $layout_dir/6_detail_route.spef
 }
 report_stage 6_eco_before
 
@@ -67,10 +66,10 @@ repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports scan_en]
 
 # Repair setup and functional hold
-# Hold takes a margin of 1 ps only: at 5 ps the first round padded every
-# endpoint within 5 ps and added 2,295 buffers for 13 failing endpoints.
+# Hold takes a margin of 3 ps, for the wires of the new buffers, which the
+# extraction read here does not hold.
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 1
+repair_timing -hold -hold_margin 3
 
 # Repair shift hold
 # The functional constraints cut hold from scan_in and to scan_out. Those
@@ -81,7 +80,7 @@ unset_path_exceptions -hold -from [get_ports {scan_in[*]}]
 unset_path_exceptions -hold -to [get_ports {scan_out[*]}]
 unset_case_analysis [get_ports scan_en]
 read_sdc [file join [file dirname $::env(SDC_FILE)] shift.sdc]
-repair_timing -hold -hold_margin 1
+repair_timing -hold -hold_margin 3
 report_stage 6_eco_shift
 
 # Hold the freed buffers again

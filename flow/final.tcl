@@ -9,7 +9,3 @@ write_def $layout_dir/final.def
 write_verilog $layout_dir/final.v
 write_verilog -include_pwr_gnd $layout_dir/final_pg.v
 save_stage 8_final
-
-# Time on extracted parasitics
-extract_and_annotate $layout_dir/final.spef
-report_stage 8_final

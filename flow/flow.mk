@@ -48,8 +48,24 @@ $(LAYOUT_DIR)/5_global_route.odb: $(LAYOUT_DIR)/4_clock_tree.odb $(STAMP)/layout
 $(LAYOUT_DIR)/6_detail_route.odb: $(LAYOUT_DIR)/5_global_route.odb $(STAMP)/layout_detail_route.sha
 	$(call layout_stage,6_detail_route,detail_route)
 
+# Extract a routed DEF: DEF, SPEF
+# The open tool extracts, because the router's own extraction read about 14%
+# less capacitance than sign-off's on the same DEF (runs/signoff_h.rst).
+define layout_extract
+@echo "layout: extraction of $(1)"
+@EXTRACT_DEF=$(1) EXTRACT_SPEF=$(2) MACRO_LEF_LIST=$(KIT_DIR)/macro_lef.txt \
+    $(OPENROAD) flow/extract.tcl >$(2:.spef=_extract.log) 2>&1 \
+    || { tail -20 $(2:.spef=_extract.log); echo "layout: extraction of $(1) failed"; exit 1; }
+@grep -E '^extract:' $(2:.spef=_extract.log)
+endef
+
+$(LAYOUT_DIR)/6_detail_route.def: $(LAYOUT_DIR)/6_detail_route.odb ;
+
+$(LAYOUT_DIR)/6_detail_route.spef: $(LAYOUT_DIR)/6_detail_route.def $(STAMP)/layout_extract.sha
+	$(call layout_extract,$(LAYOUT_DIR)/6_detail_route.def,$@)
+
 # Routed ECO, on sign-off's parasitics where ECO_SPEF_DIR holds them
-$(LAYOUT_DIR)/6_eco.odb: $(LAYOUT_DIR)/6_detail_route.odb $(STAMP)/layout_eco.sha
+$(LAYOUT_DIR)/6_eco.odb: $(LAYOUT_DIR)/6_detail_route.odb $(LAYOUT_DIR)/6_detail_route.spef $(STAMP)/layout_eco.sha
 	$(call layout_stage,6_eco,eco)
 
 $(LAYOUT_DIR)/7_fill.odb: $(LAYOUT_DIR)/6_eco.odb $(STAMP)/layout_fill.sha
@@ -66,6 +82,12 @@ $(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/7_fill.odb flow/gds_merge.py
 $(LAYOUT_DIR)/final.def: $(LAYOUT_DIR)/7_fill.odb $(LAYOUT_DIR)/final.gds $(STAMP)/layout_final.sha
 	$(call layout_stage,8_final,final)
 
+$(LAYOUT_DIR)/final.spef: $(LAYOUT_DIR)/final.def $(STAMP)/layout_extract.sha
+	$(call layout_extract,$(LAYOUT_DIR)/final.def,$@)
+
+$(LAYOUT_DIR)/8_final.rpt: $(LAYOUT_DIR)/final.spef $(STAMP)/layout_final_report.sha
+	$(call layout_stage,8_final_report,final_report)
+
 .PHONY: floorplan place detail-place cts route eco gds layout
 floorplan: $(LAYOUT_DIR)/1_floorplan.odb
 place: $(LAYOUT_DIR)/2_global_place.odb
@@ -74,7 +96,7 @@ cts: $(LAYOUT_DIR)/4_clock_tree.odb
 route: $(LAYOUT_DIR)/6_detail_route.odb
 eco: $(LAYOUT_DIR)/6_eco.odb
 gds: $(LAYOUT_DIR)/final.gds
-layout: $(LAYOUT_DIR)/final.def
+layout: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/8_final.rpt
 
 # Floorplan and scan targets on the placed design
 LAYOUT_CHECK_DB ?= $(LAYOUT_DIR)/2_global_place.odb

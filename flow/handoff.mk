@@ -37,15 +37,15 @@ $(call handoff_fresh,$(1))
 endef
 
 # Stage inputs, by content
-$(STAMP)/handoff_abstract.sha: $(LAYOUT_DIR)/final.def FORCE
+$(STAMP)/handoff_abstract.sha: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.spef FORCE
 	$(call content_stamp,$(HANDOFF_ODB) $(call handoff_spef,SS) $(HANDOFF_COMMON) $(SDC_FILES),abstract SS $(call handoff_spef,SS))
 
 HANDOFF_TIMING_STAMPS := $(foreach corner,$(HANDOFF_CORNERS),$(STAMP)/handoff_timing_$(corner).sha)
 
-$(HANDOFF_TIMING_STAMPS): $(STAMP)/handoff_timing_%.sha: $(LAYOUT_DIR)/final.def FORCE
+$(HANDOFF_TIMING_STAMPS): $(STAMP)/handoff_timing_%.sha: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.spef FORCE
 	$(call content_stamp,$(HANDOFF_ODB) $(call handoff_spef,$*) $(HANDOFF_COMMON) $(HANDOFF_SOURCE_SDC),timing $* $(call handoff_spef,$*))
 
-$(STAMP)/handoff_copies.sha: $(LAYOUT_DIR)/final.def FORCE
+$(STAMP)/handoff_copies.sha: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.spef FORCE
 	$(call content_stamp,$(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/final.v $(call handoff_spef,SS) scripts/kit.sh,$(call handoff_spef,SS))
 
 # Write the timing views from a copy of the constraints without the input drivers,

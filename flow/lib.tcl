@@ -56,24 +56,15 @@ proc set_parasitics {} {
     set_wire_rc -clock -layer M5
 }
 
-# Extract the routed wires and time on them
-# The technology LEF gives the cut layers no resistance, so each takes the
-# platform's via resistance (kilohms in its RC script) first. Extraction only
-# writes the parasitics, and timing sees them once the SPEF is read back for
-# each corner.
-proc extract_and_annotate {spef} {
-    global platform_dir
-    set tech [ord::get_db_tech]
-    foreach line [split [read_file $platform_dir/setRC.tcl] "\n"] {
-        if {[regexp {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> cut kilohms]} {
-            [$tech findLayer $cut] setResistance [expr {$kilohms * 1000.0}]
-        }
+# Time on extracted parasitics, the same file for both corners
+# The kit has one set of extraction rules.
+proc read_parasitics {spef} {
+    if {![file exists $spef]} {
+        error "no parasitics in $spef"
     }
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-    write_spef $spef
     read_spef -corner slow $spef
     read_spef -corner fast $spef
+    puts "parasitics from $spef"
 }
 
 # Read the constraints and count the object queries that match nothing

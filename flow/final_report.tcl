@@ -1,0 +1,7 @@
+# Final timing report
+
+source [file join [file dirname [info script]] lib.tcl]
+
+load_stage 8_final 1
+read_parasitics $layout_dir/final.spef
+report_stage 8_final
