@@ -38,7 +38,7 @@ foreach inst [$block getInsts] {
 # Build the trees, balanced through the clock gates
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
     -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-    -sink_clustering_enable -balance_levels
+    -sink_clustering_enable -sink_clustering_max_diameter 20 -balance_levels
 set_propagated_clock [all_clocks]
 
 # Collect the leaf nets below a clock net, through buffers only
@@ -344,5 +344,6 @@ global_connect
 
 estimate_parasitics -placement
 report_clock_skew
+report_port_skew 4_clock_tree
 report_stage 4_clock_tree
 save_stage 4_clock_tree

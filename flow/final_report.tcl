@@ -4,4 +4,5 @@ source [file join [file dirname [info script]] lib.tcl]
 
 load_stage 8_final 1
 read_parasitics $layout_dir/final.spef
+report_port_skew 8_final
 report_stage 8_final

@@ -157,10 +157,11 @@ proc dbu {value} {
 
 # Adopt cells into the fence of their loads
 # The placer keeps every cell that is not in a fence's group out of the
-# fence. A buffer, gate or tree leaf that serves only fenced cells would be
-# pushed round the action array, far from its loads, so it joins their group
-# before each legalization. A cell that drives only ports joins the group of
-# its own driver.
+# fence. A buffer, gate, clock gate or tree leaf that serves only fenced
+# cells would be pushed round the action array, far from its loads, so it
+# joins their group before each legalization, moved to the centre of its
+# loads. A cell that drives only ports joins the group of its own driver,
+# half way between the two.
 proc adopt_into_fences {} {
     set block [ord::get_db_block]
     if {[llength [$block getGroups]] == 0} {
@@ -173,12 +174,13 @@ proc adopt_into_fences {} {
         foreach inst [$block getInsts] {
             set master [$inst getMaster]
             if {[$inst getGroup] ne "NULL" || [$master isBlock]
-                || [regexp {^(TAP|FILL|DECAP|DFF|SDF|ICG|DHL|DLL)} [$master getName]]} {
+                || [regexp {^(TAP|FILL|DECAP|DFF|SDF|DHL|DLL)} [$master getName]]} {
                 continue
             }
             set group NULL
             set outputs 0
             set ok 1
+            set points {}
             foreach iterm [$inst getITerms] {
                 if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
                     continue
@@ -197,14 +199,21 @@ proc adopt_into_fences {} {
                         break
                     }
                     set group $load_group
+                    lappend points [[$load getInst] getLocation]
                 }
                 if {$ok && $loads == 0 && [llength [$net getBTerms]] > 0} {
+                    foreach bterm [$net getBTerms] {
+                        set box [$bterm getBBox]
+                        lappend points [list [$box xMin] [$box yMin]]
+                    }
                     foreach input [$inst getITerms] {
-                        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
-                            foreach source [[$input getNet] getITerms] {
-                                if {[$source isOutputSignal]} {
-                                    set group [[$source getInst] getGroup]
-                                }
+                        if {![$input isInputSignal] || [$input getNet] eq "NULL"} {
+                            continue
+                        }
+                        foreach source [[$input getNet] getITerms] {
+                            if {[$source isOutputSignal]} {
+                                set group [[$source getInst] getGroup]
+                                lappend points [[$source getInst] getLocation]
                             }
                         }
                     }
@@ -213,7 +222,14 @@ proc adopt_into_fences {} {
                     break
                 }
             }
-            if {$ok && $outputs > 0 && $group ne "NULL"} {
+            if {$ok && $outputs > 0 && $group ne "NULL" && [llength $points] > 0} {
+                set sum_x 0
+                set sum_y 0
+                foreach point $points {
+                    incr sum_x [lindex $point 0]
+                    incr sum_y [lindex $point 1]
+                }
+                $inst setLocation [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]
                 $group addInst $inst
                 incr adopted
                 set changed 1
@@ -222,4 +238,72 @@ proc adopt_into_fences {} {
     }
     puts "fences: $adopted cells adopted"
     return $adopted
+}
+
+# Find the registers on port paths of one clock, with their clock arrival
+# The registers are the first and last ones behind each data port, scan and
+# clock ports aside, and clock gates aside.
+proc port_register_arrivals {clock} {
+    set inputs {}
+    set outputs {}
+    foreach port [get_ports *] {
+        set name [get_full_name $port]
+        if {$name in {core_clk fabric_clk} || [string match scan_* $name]} {
+            continue
+        }
+        if {[get_property $port direction] eq "input"} {
+            lappend inputs $port
+        } else {
+            lappend outputs $port
+        }
+    }
+    set cells [concat [get_fanin -to $outputs -startpoints_only -only_cells] \
+        [get_fanout -from $inputs -endpoints_only -only_cells]]
+    set arrivals {}
+    foreach name [lsort -unique [lmap cell $cells {get_full_name $cell}]] {
+        set pin [get_pins -quiet "$name/CLK"]
+        if {$pin eq "" || [string match clockgate* $name] || [string match *u_icg $name]} {
+            continue
+        }
+        if {$clock ni [lmap found [get_property $pin clocks] {get_full_name $found}]} {
+            continue
+        }
+        lappend arrivals [list $name [get_property $pin arrival_max_rise]]
+    }
+    return $arrivals
+}
+
+proc mean_of {arrivals} {
+    set sum 0.0
+    foreach arrival $arrivals {
+        set sum [expr {$sum + [lindex $arrival 1]}]
+    }
+    return [expr {$sum / max(1, [llength $arrivals])}]
+}
+
+# Report the spread of clock arrival at the registers on port paths, from
+# the mean of each clock
+proc report_port_skew {stage} {
+    foreach clock {core_clk fabric_clk} {
+        set arrivals [port_register_arrivals $clock]
+        if {[llength $arrivals] == 0} {
+            continue
+        }
+        set mean [mean_of $arrivals]
+        set worst 0
+        set worst_name ""
+        set over 0
+        foreach arrival $arrivals {
+            set spread [expr {abs([lindex $arrival 1] - $mean)}]
+            if {$spread > 55.55} {
+                incr over
+            }
+            if {$spread > $worst} {
+                set worst $spread
+                set worst_name [lindex $arrival 0]
+            }
+        }
+        puts [format "%s: %s port registers %d, mean arrival %.1f ps, worst %.1f ps from it at %s, %d beyond 55.6 ps" \
+            $stage $clock [llength $arrivals] $mean $worst $worst_name $over]
+    }
 }
