@@ -551,17 +551,22 @@ Coordinates below are in um from the die's south-west corner.
    * - Channels
      - A fence 6.01 um wide, the channel less the 2 um halos, along the
        full height of the array. The west channel holds the 256 bits of
-       ``channel_word_q`` of slices 0 and 1, and the east channel those of
-       slices 2 and 3. The bank mux is left to the placer.
+       ``channel_word_q`` of slices 0 and 1 with their bank muxes, and the
+       east channel those of slices 2 and 3.
    * - East strip
      - A fence 13.03 um wide, the strip less the halo, from the array's
        south edge to the north edge. It holds the 524 output registers
        (``out_word_q``, ``out_context_q``, ``out_table_q``,
-       ``out_valid_q``) beside the ``dp_action_*`` pins.
+       ``out_valid_q``) beside the ``dp_action_*`` pins, with their
+       output inverters and port buffers.
    * - Descriptor copies
      - Copy 0 at (2.160, 2.160) and copy 1 at (2.160, 51.840), stacked
        against the west edge from the south corner, 2.88 um apart and
        mirrored so that their pins face east.
+   * - Cells added by the flow
+     - A buffer, tree leaf or gate whose loads all lie in one fence joins
+       that fence before each legalization, because the placer keeps every
+       other cell out of a fence.
    * - Everything else
      - Placed by global placement at a target density of 0.62 in the area
        west and south of the array.

@@ -282,14 +282,24 @@ proc mean_of {arrivals} {
 }
 
 # Report the spread of clock arrival at the registers on port paths, from
-# the mean of each clock
+# the mean arrival at every register of the clock, which the port budgets
+# count from
 proc report_port_skew {stage} {
     foreach clock {core_clk fabric_clk} {
         set arrivals [port_register_arrivals $clock]
         if {[llength $arrivals] == 0} {
             continue
         }
-        set mean [mean_of $arrivals]
+        set all {}
+        foreach pin [get_pins -hierarchical */CLK] {
+            set name [get_full_name $pin]
+            if {[string match clockgate* $name] || [string match *u_icg/* $name]
+                || $clock ni [lmap found [get_property $pin clocks] {get_full_name $found}]} {
+                continue
+            }
+            lappend all [list $name [get_property $pin arrival_max_rise]]
+        }
+        set mean [mean_of $all]
         set worst 0
         set worst_name ""
         set over 0
@@ -303,7 +313,7 @@ proc report_port_skew {stage} {
                 set worst_name [lindex $arrival 0]
             }
         }
-        puts [format "%s: %s port registers %d, mean arrival %.1f ps, worst %.1f ps from it at %s, %d beyond 55.6 ps" \
-            $stage $clock [llength $arrivals] $mean $worst $worst_name $over]
+        puts [format "%s: %s port registers %d, mean arrival of %d registers %.1f ps, worst %.1f ps from it at %s, %d beyond 55.6 ps" \
+            $stage $clock [llength $arrivals] [llength $all] $mean $worst $worst_name $over]
     }
 }

@@ -104,14 +104,50 @@ area, with the core at 44,125 um2 since the outline was frozen.
      - 25,470 (with fill and taps)
 
    * - Layout G, ``signoff_g.rst``
-     - this commit
+     - 8471894
      - routed, ECO, GDS, whole sign-off
      - -114.8
      - 0.41
      - pass
-     - not recorded
+     - 10.1%
      - pass
      - not recorded
+   * - Layout H, ``layout_h.rst``
+     - 941bdc9
+     - routed, ECO, GDS, sign-off slack and electrical
+     - +82.5
+     - 0
+     - -0.07
+     - 2.8%
+     - 0 router
+     - 25,284 (with fill and taps)
+   * - Layout H3, ``layout_h.rst``
+     - 771876a
+     - routed, ECO, GDS, sign-off slack and electrical
+     - +82.1
+     - 0
+     - +3.8
+     - 2.8%
+     - 0 router
+     - 25,351 (with fill and taps)
+   * - Layouts H4 to H6, ``layout_h.rst``
+     - 22cbd9c (H6)
+     - routed, ECO, GDS, flow timing
+     - +0.6, +40.6, +37.5 (flow)
+     -
+     - +10.4, +10.6, +10.3 (flow)
+     - not recorded
+     - 0 router
+     - not recorded
+   * - Layout H6, ``signoff_h.rst``
+     - 22cbd9c
+     - clean checkout to GDS, whole sign-off, project scripts
+     - +28.0
+     - 0
+     - +3.3
+     - 2.8%
+     - pass
+     - 10,960
 
 The sign-off figures of layout C come from the run recorded as the probe in
 ``place.rst``, which left out the function group. Layout C was made from the

@@ -203,3 +203,11 @@ What failed or was not checked
 - The flow's own extraction is no guide to sign-off here: run E read -34.4
   ps at the final stage and -108.3 ps at sign-off, run F +105.8 and -28.1
   ps.
+
+Later finding
+-------------
+
+The fence was not full. The placer keeps every cell outside a fence's
+group out of the fence, so the buffers, inverters and muxes of the fenced
+registers were pushed round the action array. ``layout_h.rst`` gives the
+figures and the fix.

@@ -39,3 +39,11 @@ synthesis added kept their test pin tied low. The scan swap has moved those
 pins onto ``scan_en`` since (commit c4f677d).
 
 Record (``runs/signoff.csv``) was not written by this run.
+
+Later finding
+-------------
+
+The fence was not full. The placer keeps every cell outside a fence's
+group out of the fence, so the buffers, inverters and muxes of the fenced
+registers were pushed round the action array. ``layout_h.rst`` gives the
+figures and the fix.

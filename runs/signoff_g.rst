@@ -83,3 +83,12 @@ power 4.25% of full load (1.16 of 27.41 mW at SS with the flow's parasitics),
 scan shift through all eight chains, the clock report (core_clk insertion
 up to 449.4 ps at SS, 305.5 ps of setup skew), 10 macros, 0% SLVT, and the
 four-state check on the RTL and on the routed netlist.
+
+Later finding
+-------------
+
+The fence was not full. The placer keeps every cell outside a fence's
+group out of the fence, so the buffers, inverters and muxes of the fenced
+registers were pushed round the action array. The ECO's figures above were
+also read without wire parasitics, because the extraction was never read
+back. ``layout_h.rst`` gives the figures and both fixes.

@@ -14,51 +14,40 @@ descriptor copies.
 
 ## Targets and results
 
-Figures are from layout G, built by the flow of this commit from the RTL of
-commit 771d655 ([runs/signoff_g.rst](runs/signoff_g.rst)), and from the
-bench and synthesis of the same RTL. Layout F, one change of the flow
-earlier, met timing more nearly and is recorded beside it
-([runs/signoff_f.rst](runs/signoff_f.rst)). Figures that pass through the
-SRAMs rest on their typical-only views and are estimates.
+The figures come from layout H6. It was built from the RTL of commit 771d655 by the flow of commit 22cbd9c. `make signoff` was run in a clean checkout of that commit, through to GDS, the whole sign-off run in both modes and the project's scripts ([runs/signoff_h.rst](runs/signoff_h.rst), [runs/signoff.csv](runs/signoff.csv)). Figures that pass through the SRAMs rest on their typical-only views and are estimates.
 
-| Target (specification) | Layout G | Layout F | Met |
-|---|---|---|---|
-| Core clock 900 MHz (1.111 ns), setup at SS with 5% OCV and 33 ps uncertainty | -114.8 ps at 8 endpoints | -28.1 ps at 2 | no |
-| Port budgets (dp 444 ps, mx 611 ps, pd 555 ps, ahb 1.5 ns) | -234.9 ps at 32 `dp_action_word` outputs | -20.5 ps at 4 | no |
-| Hold at SS, TT and FF, 8 ps uncertainty | pass | -21.9 ps at 6 endpoints | yes (G) |
-| Slew and capacitance within Liberty's limits | 394 pins over 320 ps | 162 pins | no |
-| Clock slew and port-register skew | not finished when recorded | 224.6 ps slew, 61.6 ps skew | no |
-| About 50,000 cells | 53,935 synthesized at 32 contexts | same | yes |
-| At most 12 SRAM macros, no withdrawn 256x256 shape | 10, none | same | yes |
-| SLVT at most 25% of cells | 0% | 0% | yes |
-| At least 90% of flops behind clock gates | 98.9% | 98.9% | yes |
-| Idle standard-cell power at most 15% of full load | 4.25% | 4.40% | yes |
-| Static IR drop at most 2.5% per rail | 1.76% on VSS, 0.66% on VDD | 1.76% (11.1 mV) | yes |
-| One packet per 12 cycles sustained | 11.03 cycles at a mean residence of 351 | same | yes |
-| Action latency at most 5 cycles | 4 cycles | same | yes |
-| DRC and LVS (no class of error beyond a stock block's) | pass, pass | pass, pass | yes |
-| Bench on RTL and netlists, coverage, mutants | pass; 100% lines and branches; 29 of 30 and 19 of 20 | same, gate level pass | yes |
-| Equivalence, RTL match, crossings, structure | pass | pass | yes |
-| Scan shift through every chain | pass | fail | yes (G) |
+| Target (specification) | Layout H6 | Met |
+|---|---|---|
+| Core clock 900 MHz (1.111 ns), setup at SS with 5% OCV and 33 ps uncertainty | +28.0 ps | yes |
+| Port budgets (dp 444 ps, mx 611 ps, pd 555 ps, ahb 1.5 ns) | met, within the setup figure above | yes |
+| Hold at SS, TT and FF, 8 ps uncertainty, both modes | +3.3 ps | yes |
+| Slew, capacitance and port buffers within Liberty's limits | pass | yes |
+| Clock slew at TT at most 60 ps | 32.2 ps | yes |
+| Port registers within 55.6 ps of the mean clock arrival | 64.6 ps at SS at 6 of 1,040; TT and FF pass | **no** |
+| About 50,000 cells | 53,925 synthesized at 32 contexts | yes |
+| At most 12 SRAM macros, no withdrawn 256x256 shape | 10, none | yes |
+| SLVT at most 25% of cells | 0% | yes |
+| At least 90% of flops behind clock gates | 98.9% | yes |
+| Idle standard-cell power at most 15% of full load | 4.38% | yes |
+| Static IR drop at most 2.5% per rail | 1.77% on VSS, 0.66% on VDD | yes |
+| One packet per 12 cycles sustained | 11.03 cycles on the workload; 12.00 with one match a cycle up to a crossbar latency of 23 cycles | yes, within 23 cycles (see below) |
+| Action latency at most 5 cycles | 4 cycles | yes |
+| DRC, LVS, routing | pass, pass, 0 violations | yes |
+| Bench on RTL and both netlists, coverage, mutants | pass; 100% of lines and branches; 29 of 30 and 19 of 20 | yes |
+| Equivalence, RTL match, crossings, structure, constraints | pass | yes |
+| Scan shift through every chain | pass, 7 chains of 1,894 to 1,895 flops and 1 of 109 | yes |
 
 ## Status
 
-The design is **not signed off**. The RTL, bench, protocol models,
-constraints and the flow from synthesis through the routed ECO to GDS and
-the hand-off views are complete and build from this checkout, and CI
-(`make ci`) passes. Sign-off passes every function, logic, layout and deck
-check that has finished, and fails `slack`, `electrical` and `clocks`. All
-three misses sit in the fenced east strip, where the 524 action output
-registers, their port buffers and the scan enable and clock nets share too
-little room, so repair buffers land outside the fence, far from their
-loads. Three attempts have missed there (fences, a scan enable tree, a
-routed ECO), and the next is a wider strip. The open items, each with its
-figure, are in [signoff/pending](signoff/pending), and the runs are in
-[runs/](runs/README.rst).
+The design is **not signed off**. The whole sign-off run of layout H6 ended `SIGNOFF FAIL` on the `clocks` check alone. Six output registers in the east strip, all behind one clock gate, are clocked 64.6 ps after the mean of all registers at SS, against a limit of 55.6 ps. Setup, hold, slew and every function, logic, layout and deck check pass. The row is in [signoff/pending](signoff/pending), with the cause and the next step in [runs/signoff_h.rst](runs/signoff_h.rst).
 
-The coarse clock gates stand two to six cells below the clock port, not
-within the planned two or three ([runs/layout2.rst](runs/layout2.rst)).
-The RTL proposed for freeze is that of commit 771d655, at 32 contexts.
+The RTL proposed for freeze is that of commit 771d655, at 32 contexts. These items are still open outside sign-off:
+
+- **Credits.** 32 match credits keep one match a cycle only while the crossbar answers within 23 cycles. The interface now states this bound. At a crossbar latency of 95 cycles, near its stated limit of 100, a 12-table program falls to about one packet every 39 cycles. Full rate up to that limit needs about 112 credits and a result queue of the same depth, which the RTL proposed for freeze does not have ([doc/design_review.rst](doc/design_review.rst), DR-13).
+- **Coarse clock gates.** They stand two to five cells below the clock port, not within the planned two or three ([runs/layout2.rst](runs/layout2.rst)).
+- **Contexts.** `CONTEXTS` is 32, not the planned 24, because 32 comes nearest the 50,000-cell target.
+
+The flow's history, from layout A to H6, is in [runs/](runs/README.rst). Layouts F and G missed in the east strip. The cause was the placer, which keeps every cell outside a fence's group out of the fence, together with ECO timing that read no wire parasitics. [runs/layout_h.rst](runs/layout_h.rst) gives both causes and their fixes.
 
 ## Building
 
@@ -75,7 +64,7 @@ results kept apart from the checkout.
 | `make synth`, `make equiv` | Synthesis at the SS corner and its proof against the RTL |
 | `make tb`, `make xcheck` | The twelve bench runs, and the four-state check after reset |
 | `make layout` | Floorplan to routed, filled database, GDS and final DEF |
-| `make signoff` | Everything from a clean checkout to GDS, then the whole sign-off run and the project's own scripts |
+| `make signoff` | Everything from a clean checkout to GDS, then the whole sign-off run and the project's own scripts (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
 | `make handoff` | GDS, LEF, a timing model per corner, netlist, SPEF and SDC in `build/handoff/` |
 | `make model` | The two protocol models (outside CI) |
 
