@@ -10,6 +10,25 @@ router's timer write the views, one for the abstract and one for each timing
 corner. On 4 threads the whole target took about a minute, and a second call
 with unchanged inputs redid nothing.
 
+Layout H6
+---------
+
+The views were built again from layout H6 in the clean checkout of its
+sign-off run (``signoff_h.rst``), on ``final.spef``, which is now OpenROAD's
+extraction of the final DEF, the same one that sign-off makes. The check
+passed::
+
+    check_handoff: abstract has 870 signal pins on M4 M5 M6 M7 and supply pins VDD VSS
+    check_handoff: issue_engine_SS.lib: 870 pins, 747 outputs timed from a clock, slowest dp_admit_id[3] 1257.2 ps
+    check_handoff: core_clk minimum period 892.7 ps at FF, 1111.0 ps at SS
+    check_handoff: fabric_clk minimum period 353.4 ps at FF, 620.4 ps at SS
+    check_handoff: clock-to-output at FF is at most 0.73 of SS over 747 outputs
+    check_handoff: PASS
+
+The sessions read setup / hold slacks of 41.0 / 9.3 ps at SS, 174.0 / 6.7 ps
+at TT and 248.4 / 5.7 ps at FF against the views' constraints. The sections
+below describe the first build, from an earlier layout.
+
 Views
 -----
 
