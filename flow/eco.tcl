@@ -42,6 +42,27 @@ foreach net [$block getNets] {
     dict set pins_before [$net getName] [net_pins $net]
 }
 
+# Move the clock gates of the east strip and the action gate to LVT
+# Sign-off holds the registers on port paths within 55.6 ps of the mean
+# clock arrival of all registers, and the output registers in the strip sit
+# behind two RVT gates at the far end of the tree (64.6 ps after the mean
+# at SS in layout H6). The LVT cells have the same footprint and pins, so
+# placement and routing are unchanged.
+set swapped 0
+foreach inst [$block getInsts] {
+    set group [$inst getGroup]
+    set master_name [[$inst getMaster] getName]
+    if {![regexp {^ICGx[0-9]+_ASAP7_75t_R$} $master_name]} {
+        continue
+    }
+    if {($group ne "NULL" && [$group getName] eq "action_strip") || [$inst getName] eq "u_action_store.u_action_gate.u_icg"} {
+        $inst swapMaster [[ord::get_db] findMaster [string map {_R _L} $master_name]]
+        incr swapped
+    }
+}
+puts "6_eco: $swapped clock gates of the east strip moved to LVT"
+report_port_skew 6_eco_swapped
+
 remove_fillers
 global_route -start_incremental
 
