@@ -39,7 +39,7 @@ The figures come from layout H6. It was built from the RTL of commit 771d655 by 
 
 ## Status
 
-The design is **not signed off**. The whole sign-off run of layout H6 ended `SIGNOFF FAIL` on the `clocks` check alone. Six output registers in the east strip, all behind one clock gate, are clocked 64.6 ps after the mean of all registers at SS, against a limit of 55.6 ps. Setup, hold, slew and every function, logic, layout and deck check pass. The row is in [signoff/pending](signoff/pending), with the cause and the next step in [runs/signoff_h.rst](runs/signoff_h.rst).
+The design is **not signed off**. The whole sign-off run of layout H6 ended `SIGNOFF FAIL` on the `clocks` check alone. Six output registers in the east strip, all behind one clock gate, are clocked 64.6 ps after the mean of all registers at SS, against a limit of 55.6 ps. Setup, hold, slew and every function, logic, layout and deck check pass. The row is in [signoff/pending](signoff/pending), with the cause in [runs/signoff_h.rst](runs/signoff_h.rst). Commit 4e05940 moves the clock gates of those registers to LVT in the routed ECO. On the same routed database the flow then reads the worst port register 34.5 ps from the mean, but no whole sign-off run of that flow is recorded yet.
 
 The RTL proposed for freeze is that of commit 771d655, at 32 contexts. These items are still open outside sign-off:
 
