@@ -157,12 +157,12 @@ by their record in ``runs/``.
        loaded data once idle
 
 Every bench run named above passes on the RTL and on the synthesized and
-routed netlists of layouts F and H6 (sign-off's ``bench`` and ``gatesim``), and
+routed netlists of layouts F, H6 and H7 (sign-off's ``bench`` and ``gatesim``), and
 ``scripts/xcheck.sh`` passes on the RTL and on that routed netlist. The
 tap rule of DR-8 passes in sign-off's ``placement`` check and in the early
 run in CI. The worst paths that DR-9 asks for are in ``runs/synth.rst``,
 ``runs/place.rst`` and ``runs/layout2.rst``. The protocol models added six
 scenarios of their own, which run in ``test=latency``, ``test=core_reset``
 and ``test=stray`` (``runs/model.rst``). The checks of DR-12 to DR-14 ran
-on the RTL and on the synthesized and routed netlists of layout H6 in its
-whole sign-off run (``runs/signoff_h.rst``).
+on the RTL and on the synthesized and routed netlists of layouts H6 and H7
+in their whole sign-off runs (``runs/signoff_h.rst``, ``runs/signoff_h7.rst``).

@@ -145,9 +145,18 @@ area, with the core at 44,125 um2 since the outline was frozen.
      - +28.0
      - 0
      - +3.3
-     - 2.8%
+     - 3.9%
      - pass
      - 10,960
+   * - Layout H7, ``signoff_h7.rst``
+     - 4e05940
+     - clean checkout to GDS, whole sign-off (PASS), project scripts
+     - +29.5
+     - 0
+     - +1.9
+     - 3.9%
+     - pass
+     - 10,970
 
 The sign-off figures of layout C come from the run recorded as the probe in
 ``place.rst``, which left out the function group. Layout C was made from the

@@ -147,4 +147,26 @@ branch under it late, so H5 was dropped. Clustering the sinks within 20 um
 gave the gates along the strip leaves of their own.
 
 The whole sign-off of the H6 flow, from a clean checkout, is recorded in
-``signoff_h.rst``.
+``signoff_h.rst``. It failed the port-register skew at SS alone, by 9.0 ps
+at six registers, because sign-off takes the mean over every register of
+the clock and not only over those on port paths. The flow's report now
+does the same, and reads 66.5 ps on H6 against sign-off's 64.6 ps.
+
+Four further changes to the tree were tried on H6's flow and judged by
+that report after the tree, where H6 itself reads 70.1 ps with 54
+registers beyond 55.6 ps (on placement estimates): taking out the single
+buffer under each clock gate of the strip (70.6 ps, 18 beyond),
+flattening each gate's tree to one buffer (176.5 ps, since one gate's
+registers lie far apart), copying each gate for every 20 um of strip its
+registers span (69.9 ps, 66 beyond, with the whole tree rebalanced), and
+taking out single-load leaf buffers in front of late registers (73.8 ps,
+50 beyond). None moved the worst register, and none was kept.
+
+The change kept is in the routed ECO. The 88 fine clock gates of the strip
+and the action store's coarse gate were RVT cells, on the slowest branch of
+the tree. Their LVT twins have the same footprint and pins, so the ECO
+swaps them without moving a cell. On H6's routed database that alone took
+the worst spread from 66.5 to 41.6 ps, and after the ECO's repairs the
+final stage (layout H7) reads 34.5 ps, with no register beyond 55.6 ps,
++35.7 ps of setup and +10.9 ps of hold. The whole sign-off of H7 is
+recorded in ``signoff_h7.rst``.

@@ -94,5 +94,6 @@ every register on ``core_clk``, not only those on port paths. The flow's
 report of the spread in commit 22cbd9c took the mean of the port registers
 alone and read 53.8 ps; taken from the mean of all 13,263 registers, as
 the flow now does, it reads 66.5 ps at 6 registers on H6's database, which
-agrees with sign-off. The next step flattens the tree below each clock gate of the
-strip, to one buffer at the centre of its registers or none.
+agrees with sign-off. The fix that was kept moves the clock gates of the strip to LVT in
+the routed ECO (``layout_h.rst``), and layout H7 passes the whole sign-off
+(``signoff_h7.rst``).

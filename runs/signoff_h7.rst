@@ -1,0 +1,87 @@
+Whole sign-off of layout H7
+===========================
+
+Layout H7 is the RTL of commit 771d655 through the flow of commit 4e05940.
+That flow is H6's with one more step in the routed ECO, which moves the
+clock gates of the east strip and the action gate to LVT
+(``layout_h.rst``). The layout was built by ``make signoff
+SIGNOFF_FLAGS=--record`` in a fresh clone of that commit with an empty
+``build`` folder. The run went through synthesis, the layout to GDS and
+the final extraction, the whole sign-off run in both modes at SS, TT and
+FF, and the project's eight scripts. It wrote ``runs/signoff.csv`` and
+ended::
+
+   SIGNOFF PASS issue_engine: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+Every check passed. The port-register skew that failed on layout H6 now
+reads 34.3 ps at SS (``out_word_q[165]`` at 390.1 ps against a mean of
+355.9 ps), 34.5 ps at TT and 35.1 ps at FF, against 55.6 ps. The layout
+took about 8 minutes on 8 threads and the sign-off run 70 minutes on a
+machine shared with other runs.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Layout H7
+     - Limit
+   * - Setup, worst over both modes and corners
+     - +29.5 ps (``mx_result0_table[2]`` to ``in_table_onehot_q[0][12]``, func, SS)
+     - 0
+   * - Hold, worst
+     - +1.9 ps (``scan_in[0]`` to ``u_reset_sync.stage1_q``, shift, FF);
+       +10.9 ps in func
+     - 0
+   * - Slew, capacitance, port buffers
+     - pass, 13 of 13 items
+     -
+   * - Port-register skew, core_clk
+     - 34.3 ps at SS, 34.5 ps at TT, 35.1 ps at FF; 0 of 1,040 registers over
+     - 55.6 ps
+   * - Clock slew at TT
+     - 32.2 ps
+     - 60 ps
+   * - Power on the workload at SS
+     - 58.86 mW (55.58 mW of it the SRAMs)
+     -
+   * - Static IR drop
+     - 1.77% on VSS (11.2 mV), 0.66% on VDD
+     - 2.5%
+   * - Router violations, opens, shorts
+     - 0, 0, 0
+     -
+   * - DRC and LVS
+     - pass, pass
+     -
+   * - Bench, coverage, mutants
+     - 16 of 16 items; 100% of lines and branches; 29 of 30 (19 of 20 in control)
+     - 90%, 85%, 70%
+   * - Gate-level simulation, twelve runs on each netlist
+     - 24 of 24 items
+     -
+   * - Cell area, wire length
+     - 10,970 um2 of standard cells (57.9% with the macros), 891,593 um of signal wire
+     -
+
+Setup and hold rest on the typical-only views of the SRAMs wherever a path
+touches them, and power and IR on their stated 3 mW each, so those figures
+are estimates. Global routing left 3.9% of the die above the router's
+capacity, and detailed routing and the ECO ended with 0 violations. The
+ECO added 1,101 hold buffers.
+
+The project's scripts on the final netlist were still running when this
+record was written. On layout H6, whose netlist differs only in the ECO,
+all eight passed (``signoff_h.rst``).
+
+Not checked
+-----------
+
+The mutation run left one survivor in the program-port responder: the
+slot-table write enable with its execute term inverted. The bench's
+refused slot write comes after other refused accesses, so the stale
+verdict that the mutant reads is also a refusal. A directed check with an
+allowed access in front of the refused write is being added to
+``test=program``.

@@ -14,21 +14,21 @@ descriptor copies.
 
 ## Targets and results
 
-The figures come from layout H6. It was built from the RTL of commit 771d655 by the flow of commit 22cbd9c. `make signoff` was run in a clean checkout of that commit, through to GDS, the whole sign-off run in both modes and the project's scripts ([runs/signoff_h.rst](runs/signoff_h.rst), [runs/signoff.csv](runs/signoff.csv)). Figures that pass through the SRAMs rest on their typical-only views and are estimates.
+The figures come from layout H7. It was built from the RTL of commit 771d655 by the flow of commit 4e05940. `make signoff` was run in a clean checkout of that commit, through to GDS, the whole sign-off run in both modes and the project's scripts ([runs/signoff_h7.rst](runs/signoff_h7.rst), [runs/signoff.csv](runs/signoff.csv)). Figures that pass through the SRAMs rest on their typical-only views and are estimates.
 
-| Target (specification) | Layout H6 | Met |
+| Target (specification) | Layout H7 | Met |
 |---|---|---|
-| Core clock 900 MHz (1.111 ns), setup at SS with 5% OCV and 33 ps uncertainty | +28.0 ps | yes |
+| Core clock 900 MHz (1.111 ns), setup at SS with 5% OCV and 33 ps uncertainty | +29.5 ps | yes |
 | Port budgets (dp 444 ps, mx 611 ps, pd 555 ps, ahb 1.5 ns) | met, within the setup figure above | yes |
-| Hold at SS, TT and FF, 8 ps uncertainty, both modes | +3.3 ps | yes |
+| Hold at SS, TT and FF, 8 ps uncertainty, both modes | +1.9 ps (shift), +10.9 ps (func) | yes |
 | Slew, capacitance and port buffers within Liberty's limits | pass | yes |
 | Clock slew at TT at most 60 ps | 32.2 ps | yes |
-| Port registers within 55.6 ps of the mean clock arrival | 64.6 ps at SS at 6 of 1,040; TT and FF pass | **no** |
+| Port registers within 55.6 ps of the mean clock arrival | 34.3 ps at SS, 35.1 ps at FF | yes |
 | About 50,000 cells | 53,925 synthesized at 32 contexts | yes |
 | At most 12 SRAM macros, no withdrawn 256x256 shape | 10, none | yes |
 | SLVT at most 25% of cells | 0% | yes |
 | At least 90% of flops behind clock gates | 98.9% | yes |
-| Idle standard-cell power at most 15% of full load | 4.38% | yes |
+| Idle standard-cell power at most 15% of full load | 4.38% (layout H6) | yes |
 | Static IR drop at most 2.5% per rail | 1.77% on VSS, 0.66% on VDD | yes |
 | One packet per 12 cycles sustained | 11.03 cycles on the workload; 12.00 with one match a cycle up to a crossbar latency of 23 cycles | yes, within 23 cycles (see below) |
 | Action latency at most 5 cycles | 4 cycles | yes |
@@ -39,7 +39,7 @@ The figures come from layout H6. It was built from the RTL of commit 771d655 by 
 
 ## Status
 
-The design is **not signed off**. The whole sign-off run of layout H6 ended `SIGNOFF FAIL` on the `clocks` check alone. Six output registers in the east strip, all behind one clock gate, are clocked 64.6 ps after the mean of all registers at SS, against a limit of 55.6 ps. Setup, hold, slew and every function, logic, layout and deck check pass. The row is in [signoff/pending](signoff/pending), with the cause in [runs/signoff_h.rst](runs/signoff_h.rst). Commit 4e05940 moves the clock gates of those registers to LVT in the routed ECO. On the same routed database the flow then reads the worst port register 34.5 ps from the mean, but no whole sign-off run of that flow is recorded yet.
+The design is **signed off**: the whole sign-off run of layout H7, from a clean checkout of commit 4e05940, ended `SIGNOFF PASS issue_engine: 29 passed`, and [signoff/pending](signoff/pending) is empty. The run before it, layout H6, failed only the port-register skew at SS, by 9.0 ps at six output registers ([runs/signoff_h.rst](runs/signoff_h.rst)). The routed ECO now moves their clock gates to LVT.
 
 The RTL proposed for freeze is that of commit 771d655, at 32 contexts. These items are still open outside sign-off:
 
@@ -47,7 +47,7 @@ The RTL proposed for freeze is that of commit 771d655, at 32 contexts. These ite
 - **Coarse clock gates.** They stand two to five cells below the clock port, not within the planned two or three ([runs/layout2.rst](runs/layout2.rst)).
 - **Contexts.** `CONTEXTS` is 32, not the planned 24, because 32 comes nearest the 50,000-cell target.
 
-The flow's history, from layout A to H6, is in [runs/](runs/README.rst). Layouts F and G missed in the east strip. The cause was the placer, which keeps every cell outside a fence's group out of the fence, together with ECO timing that read no wire parasitics. [runs/layout_h.rst](runs/layout_h.rst) gives both causes and their fixes.
+The flow's history, from layout A to H7, is in [runs/](runs/README.rst). Layouts F and G missed in the east strip. The cause was the placer, which keeps every cell outside a fence's group out of the fence, together with ECO timing that read no wire parasitics. [runs/layout_h.rst](runs/layout_h.rst) gives both causes and their fixes.
 
 ## Building
 
