@@ -79,9 +79,20 @@ all eight passed (``signoff_h.rst``).
 Not checked
 -----------
 
-The mutation run left one survivor in the program-port responder: the
-slot-table write enable with its execute term inverted. The bench's
-refused slot write comes after other refused accesses, so the stale
-verdict that the mutant reads is also a refusal. A directed check with an
-allowed access in front of the refused write is being added to
-``test=program``.
+The mutation run left two survivors, one in each of its sets::
+
+   survivor 21 (all): rtl/action_queue.sv:154: '!accept0' stuck at 0 in 'context_ok[0] & !accept0', in the logic of u_action_queue.err_result_overflow
+   survivor 108 (control): rtl/prog_loader.sv:204: u_prog_loader.execute inverted in 'execute & allowed', in the logic of u_prog_loader.slot_we
+
+After this run a directed check was added to ``test=program``. It puts an
+allowed access, or the write that sets ``CTRL.enable``, right in front of
+a refused slot write, and reads the slot back once the engine is idle. It
+was seen to fail once on a wrong expectation, and all twelve runs pass
+with it, but mutant 108 still survives it. The responder's clock gate
+opens only from the cycle after the synchronized request. The fabric
+changes the held command only when it raises a new request, and that is
+at least four fabric cycles after the last acknowledge. So the inverted
+term can only write the slot again with the same command and the same
+verdict. By that reasoning the mutant cannot be seen at the ports under
+the handshake. This was not proven, and sign-off's proof for it gave no
+verdict. Survivor 21 was not examined in this round.
