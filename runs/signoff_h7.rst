@@ -72,9 +72,17 @@ are estimates. Global routing left 3.9% of the die above the router's
 capacity, and detailed routing and the ECO ended with 0 violations. The
 ECO added 1,101 hold buffers.
 
-The project's scripts on the final netlist were still running when this
-record was written. On layout H6, whose netlist differs only in the ECO,
-all eight passed (``signoff_h.rst``).
+The project's scripts on the final netlist, which took 12 minutes, and
+``make signoff`` ended without error::
+
+   gated_flops   PASS  gated_flops_pct=98.9
+   power_idle    PASS  idle_power_pct=4.38
+   scan_shift    PASS  scan_chain0_length=1894 ... scan_chain6_length=1895 scan_chain7_length=109
+   clock_report  PASS  clock_core_clk_ss_insertion_max_ps=454.9 clock_core_clk_ss_skew_setup_ps=310.9
+   check_size    PASS  cells=72265 macros=10
+   check_vt      PASS  slvt_pct=0.00
+   xcheck_rtl    PASS
+   xcheck_netlist PASS
 
 Not checked
 -----------

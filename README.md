@@ -28,7 +28,7 @@ The figures come from layout H7. It was built from the RTL of commit 771d655 by 
 | At most 12 SRAM macros, no withdrawn 256x256 shape | 10, none | yes |
 | SLVT at most 25% of cells | 0% | yes |
 | At least 90% of flops behind clock gates | 98.9% | yes |
-| Idle standard-cell power at most 15% of full load | 4.38% (layout H6) | yes |
+| Idle standard-cell power at most 15% of full load | 4.38% | yes |
 | Static IR drop at most 2.5% per rail | 1.77% on VSS, 0.66% on VDD | yes |
 | One packet per 12 cycles sustained | 11.03 cycles on the workload; 12.00 with one match a cycle up to a crossbar latency of 23 cycles | yes, within 23 cycles (see below) |
 | Action latency at most 5 cycles | 4 cycles | yes |
