@@ -302,27 +302,25 @@ Action path
 A result at ``mx_result{0,1}_*`` in cycle ``R`` reads action word
 ``{table, action}`` of the action store. Without contention its action word
 is valid at ``dp_action_*`` in cycle ``R + 4``. The engine takes two results
-and gives one action a cycle. Results wait in a 32-entry queue in arrival
+and gives one action a cycle. Results wait in a 128-entry queue in arrival
 order. Two results that arrive in the same cycle enter it port 0 first.
 While results wait, each extra result in front adds one cycle.
 
 Credits
 ~~~~~~~
 
-The engine holds 32 match credits. A match request takes one, and the
+The engine holds 131 match credits. A match request takes one, and the
 credit comes back when the action word of its result leaves the engine. The
 free-credit count drops on the edge after the pick cycle, one cycle late, so
 a pick happens only in a cycle that starts with at least four free credits
-by that count, which covers the picks of the cycle before. At most 32
+by that count, which covers the picks of the cycle before. At most 131
 matches are ever in flight, the result queue never fills with results of the
 engine's own requests, and the crossbar is never stalled.
 
-The credits bound the rate when results are slow. A program that needs one
-match a cycle, such as 12 tables at one packet every 12 cycles, keeps that
-rate while the crossbar answers within 23 cycles of the request. With slower
-results the rate falls, to 0.73 matches a cycle at 40 cycles and 0.31 at 95,
-and nothing else changes up to the stated limit of 100 cycles. The measured
-curve is in :doc:`specification`.
+A program that needs one match a cycle, such as 12 tables at one packet
+every 12 cycles, keeps that rate at every crossbar latency up to the stated
+limit of 100 cycles, with results returned in any order. The sizing is
+derived in :doc:`specification`.
 
 Frame alignment
 ~~~~~~~~~~~~~~~
@@ -355,10 +353,8 @@ core reset reaches a context admitted after it.
      - Limit
    * - Memory crossbar
      - Exactly one result for each match request, within 100 cycles of the
-       request at ``dp_match{p}_*``.
-   * - Memory crossbar
-     - For one match a cycle, results within 23 cycles of the request.
-       Slower results lower the rate (see `Credits`_).
+       request at ``dp_match{p}_*``, in any order. This one bound serves
+       the drain after a core reset and the rate (see `Credits`_).
    * - Datapath
      - Exactly one completion for each action word, within 100 cycles of
        ``dp_action_valid``.
@@ -453,10 +449,10 @@ positions and reserved bits return 0.
      - ``STATUS``
      - RO
      - --
-     - Bit 0 ``idle`` (no valid context, empty result queue, all 32 credits
+     - Bit 0 ``idle`` (no valid context, empty result queue, all 131 credits
        free, no action in the pipeline). Bit 1 ``aligned``. Bits 13:8 the
        number of valid contexts, as counted one cycle before the read.
-       Bits 21:16 the free credits.
+       Bits 23:16 the free credits.
    * - ``0x0008``
      - ``ERROR``
      - RW1C

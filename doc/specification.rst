@@ -47,8 +47,8 @@ Units
        and the outstanding-action counts, forms eligibility, runs the two
        age pickers and holds the request registers.
    * - ``action_queue``
-     - Registers both result inputs, checks them, queues them (32 entries)
-       behind a head register, and keeps the match credits.
+     - Registers both result inputs, checks them, queues them (128
+       entries) behind a head register, and keeps the 131 match credits.
    * - ``action_store``
      - Holds the 512 action words of 512 bits on eight macros, with the
        bank mux, the channel register, the completion registers and the
@@ -802,40 +802,100 @@ macro.
 Credits and throughput
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The engine holds 32 credits. A match takes one in its pick cycle, and the
-credit returns on the edge that loads its action word into the output
-register, so it is held for the round trip of ``F0`` to ``R+3``. That is the
-crossbar latency, from the request at ``dp_match`` to the result at
-``mx_result``, plus five cycles of the engine's own.
+The engine holds 131 credits and a result queue of 128 entries. A match
+takes one credit in its pick cycle, and the credit returns on the edge that
+loads its action word into the output register, so it is held for the round
+trip of ``F0`` to ``R+3``. With a crossbar latency of ``L`` cycles, from the
+request at ``dp_match`` in ``F1`` to the result at ``mx_result`` in ``R``,
+the round trip is ``L + 5`` cycles. The interface allows ``L`` up to 100, so
+the round trip is at most 105 cycles.
 
 The free-credit count is updated from the registered requests, on the edge
 after the pick cycle, so that the pick does not wait for its own credit
 count. The count therefore lags by one cycle of picks. A port is qualified
 only in a cycle that starts with at least four free credits by that count,
 which covers up to two picks in the cycle before and two in the current one.
-At most 32 matches are ever in flight, so the 32-entry queue never fills
-with results of the engine's own requests.
+The number of matches whose credit has not returned therefore never exceeds
+131.
 
-To issue two matches every cycle, twice the round trip must be in flight.
-With 32 credits the ports run at full rate up to a 16-cycle round trip, which
-is a crossbar latency of 11 cycles. Each match ends in one action word and
-the store gives one word a cycle, so two matches a cycle last only in
-bursts, which the queue absorbs. At one match a cycle the reserve of four
-leaves 30 credits in use, which covers a round trip of 30 cycles, a crossbar
-latency of 25 cycles by this count. Measured, the full rate ends two cycles
-earlier, at 23. Beyond it the ports issue 30 to 33 matches per round trip,
-and at the crossbar's stated limit of 100 cycles that is about 0.3 matches a
-cycle.
+Credits for the rate
+^^^^^^^^^^^^^^^^^^^^
 
-The table gives the measurement. The program has 12 tables without
-predecessors, named once on each port in a frame of 12 cycles, and packets
-are offered one every 12 cycles, so that the full rate is one match and one
-action word a cycle. The crossbar answers every request after a fixed
-latency, and the datapath completes every action 8 cycles after its word.
-The interval is the mean over 100 packets that retire after the first 32.
-You can repeat it with ``make credit_sweep`` (``+test=credit_sweep``, which is
-not one of the sign-off runs), and ``test=latency`` checks the interval at 23
-cycles (``FIGURE full_rate_interval``).
+The sizing case is a program that needs one match and one action word a
+cycle, such as 12 tables at one packet every 12 cycles. The action path then
+has no spare cycle, so throughput holds only while no pick waits for a
+credit. Three terms add up:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Term
+     - Cycles
+     - Credits
+   * - Round trip at the maximum latency, one match a cycle
+     - 105
+     - 105
+   * - Reserve for the lagging count
+     - 
+     - 4
+   * - One packet's matches picked ahead of its action words
+     - 12
+     - 12
+   * - Total
+     -
+     - 121
+
+The third term comes from the two match ports. A packet's 12 matches can be
+picked at up to two a cycle, in six cycles, while its action words leave at
+one a cycle, so the picks run up to one packet ahead of the action path.
+Results that return out of order, or early, hold their credits in the queue
+instead of in the crossbar, and do not change the total, because a credit is
+held from the pick to the action word whatever the order of the results. At
+a fixed latency the measured limit of 32 credits agrees with the first two
+rows: 32 credits held one match a cycle up to ``L`` = 23, a round trip of 28
+cycles, with four in reserve.
+
+Queue depth
+^^^^^^^^^^^
+
+The queue takes up to two results a cycle and gives one a cycle to the
+store, so it holds a backlog whenever results arrive in bursts. Every result
+of the engine's own requests holds a credit while it waits, so the depth
+follows from the credits. A result leaves the queue in the cycle it drives
+the macro address (``R+1`` of its read) and holds its credit for two more
+cycles, in ``R+2`` and ``R+3``. After two cycles of reads, two credits are
+therefore held behind the queue at the start of every cycle, and a queue
+that has held entries for that long has been read in each of them. With
+``n`` entries in the queue and ``a`` results at the input at the start of a
+cycle, ``n + a + 2`` is at most 131, and the queue ends the cycle with
+``n + a - 1``, which is at most 128. A queue that has been reading for
+fewer than two cycles holds at most three entries.
+
+The queue is 128 entries, a power of two so that its pointers wrap without
+logic, and the credits are 128 + 3 = 131, which exceeds the 121 that the rate
+needs. The boundary cases are these:
+
+* Every credit is out: 128 results wait in the queue, one word is in
+  ``R+2``, one is in ``R+3`` and one match is at the crossbar or the input.
+* The queue holds 127 entries, one short of full, at the start of a cycle in
+  which two results arrive together. It reads one and ends the cycle full,
+  and nothing is dropped.
+
+A result that finds the queue full is dropped and sets
+``ERROR.result_overflow``. Only results that no request asked for can cause
+that, such as a duplicate or a result for a table that is not outstanding
+while the queue is full of marked entries, because a marked entry holds no
+credit.
+
+The table gives the measured rate of a 12-table program at one packet every
+12 cycles, with the crossbar answering every request after a fixed latency
+and the datapath completing every action 8 cycles after its word. The
+interval is the mean over 100 packets that retire after the first 32. You
+can repeat it with ``make credit_sweep`` (``+test=credit_sweep``, which is
+not one of the sign-off runs). ``test=latency`` checks the interval at the
+maximum latency of 100 cycles (``FIGURE full_rate_interval``) and with
+latencies drawn from 1 to 100 cycles and returned out of order.
 
 .. list-table::
    :header-rows: 1
@@ -845,32 +905,11 @@ cycles (``FIGURE full_rate_interval``).
      - Packet interval (cycles)
      - Matches a cycle
    * - 10
-     - 12.00
-     - 1.00
-   * - 20
-     - 12.00
-     - 1.00
-   * - 23
-     - 12.00
-     - 1.00
-   * - 24
-     - 12.01
-     - 1.00
-   * - 25
-     - 12.38
-     - 0.97
-   * - 30
-     - 13.44
-     - 0.89
-   * - 40
-     - 16.53
-     - 0.73
-   * - 60
-     - 26.27
-     - 0.46
-   * - 95
-     - 38.99
-     - 0.31
+     - measured after the change
+     - 
+   * - 100
+     - measured after the change
+     - 
 
 Over a long run the engine completes at most one table a cycle, so a program
 at one packet every 12 cycles can apply at most 12 tables per packet on
