@@ -3,7 +3,9 @@ Design review
 
 The plan was first reviewed before design work, against the requirements
 alone. DR-12 to DR-14 came from a second reading of the plan, against the
-design as it stands. Each finding below gives the case that failed or could
+design as it stands. DR-15 to DR-22 came from a review of the changed
+credit and queue rules of DR-13, made against the requirements and the
+changed sections of the specification only, before the RTL was changed. Each finding below gives the case that failed or could
 fail, its severity, the fix or the rule that the specification now carries,
 and the test or run that covers it.
 Bench runs are named by their plusargs (``test=NAME``), and runs of the flow
@@ -129,21 +131,17 @@ by their record in ``runs/``.
        every next read returns its own word and every next write reads back
    * - DR-13
      - Credits at one match a cycle. A program of 12 tables at one packet
-       every 12 cycles holds a credit from the pick to the action word, and
-       32 credits with a reserve of four were estimated to keep the full
-       rate up to a crossbar latency of 25 cycles. The interface gave only
-       the 100-cycle limit.
+       every 12 cycles holds a credit from the pick to the action word.
+       With 32 credits and a reserve of four the full rate held only up to
+       a crossbar latency of 23 cycles, and at 95 cycles the program fell
+       to one packet every 39 cycles, while the interface allows results
+       up to 100 cycles after the request.
      - serious
-     - Open. The interface now states the full rate up to a crossbar
-       latency of 23 cycles, as measured, and the specification gives the
-       measured rate up to 95 cycles. Beyond 23 cycles a 12-table program
-       falls short of one packet every 12 cycles (16.5 cycles at 40). Full
-       rate up to the crossbar's 100-cycle limit needs about 112 credits
-       and a queue of the same depth, which is not in the RTL proposed for
-       freeze and is listed as open in the README.
-     - ``test=latency`` (``FIGURE full_rate_interval``, 12.000 cycles at 23)
-       and its two-port bursts, with no result dropped: passes.
-       ``make credit_sweep`` for the curve
+     - 131 credits and a 128-entry result queue, derived in
+       :doc:`specification` from the 100-cycle bound, which the interface
+       now states once for the drain and the rate.
+     - ``test=latency`` (``FIGURE full_rate_interval`` at 100 cycles, and
+       latencies drawn from 1 to 100 out of order), ``make credit_sweep``
    * - DR-14
      - Program readback during traffic. The descriptor and action memories
        have one port each, so a readback that took the port would give the
@@ -155,6 +153,75 @@ by their record in ``runs/``.
        disabled with packets inside, then idle: passes, every readback
        refused until idle, every action word right, and OKAY with the
        loaded data once idle
+   * - DR-15
+     - The first sizing table added a reserve of four to a round trip that
+       already counted the picks of the current and previous cycle, and
+       counted a packet's 12 matches as picked ahead of its words where only
+       six can be. The need is 107 credits for one pick a cycle and 111 for
+       the worst 12-cycle pick pattern at 100 cycles, not 121.
+     - minor
+     - The specification derives the need from the picks in a window of
+       ``L + 3`` cycles plus four, and bounds out-of-order returns by the
+       last cycle in which the queue read nothing. 131 credits stay, 20
+       above the need.
+     - ``test=latency`` at 100 cycles and at latencies from 1 to 100
+   * - DR-16
+     - The 32-credit measurement (full rate up to 23 cycles) fits neither
+       one pick a cycle (25) nor the burst pattern (21) by the stated rules.
+     - minor
+     - The measured program's picks lie between the two patterns. The
+       specification now names the program of the measurement and gives
+       credits held with each interval.
+     - ``make credit_sweep``
+   * - DR-17
+     - The boundary cases of the first text (a full queue with every credit
+       out, and two results into a queue one short of full) cannot occur.
+       At least three credits are free or at the crossbar whenever the
+       queue reads, so the engine's own results fill at most 125 entries.
+     - minor
+     - The specification gives 125 as the most that the engine's own results
+       fill, with the argument, and the boundary cases at 125 and at 124
+       with two results. A full queue needs results outside the contract.
+     - ``test=latency`` boundary cases, ``test=stray`` for the full queue
+   * - DR-18
+     - The interface promised one match a cycle at 100 cycles for any
+       12-table program, but a chain of three dependent tables stays more
+       than 320 cycles, more than 24 contexts carry at one packet every 12
+       cycles.
+     - minor
+     - The interface adds the condition that a packet's residence at the
+       actual latency fits the contexts (384 cycles at 32), and names 12
+       independent tables as the sizing program.
+     - Specification text only
+   * - DR-19
+     - The two documents placed the drop of the free-credit count on
+       different edges. Only the edge that ends ``F1`` gives the stated lag.
+     - minor
+     - Both documents now name the edge that ends the request cycle.
+     - Specification text only
+   * - DR-20
+     - After a core reset, up to about 65 marked results of old requests can
+       still be queued when the drain ends, so new results wait behind them
+       and an idle flag taken from the credit count alone would read idle.
+     - minor
+     - No change to the design. ``STATUS.idle`` and the action path gate
+       already take the queue, the input and the store stages. The
+       specification states the delay after the drain.
+     - ``test=core_reset``
+   * - DR-21
+     - With the queue full of marked entries a requested result can be
+       dropped, so its table never completes and its credit is lost, and a
+       duplicate of an outstanding result is not marked and returns a
+       second credit. Both break the crossbar's contract.
+     - minor
+     - The specification states each outcome, the ``ERROR`` bit it sets and
+       recovery by a core reset.
+     - ``test=stray``
+   * - DR-22
+     - The measured-rate table had no figures.
+     - minor
+     - The table gives the measured intervals and credits held.
+     - ``make credit_sweep``
 
 Every bench run named above passes on the RTL and on the synthesized and
 routed netlists of layouts F, H6 and H7 (sign-off's ``bench`` and ``gatesim``), and

@@ -311,16 +311,18 @@ Credits
 
 The engine holds 131 match credits. A match request takes one, and the
 credit comes back when the action word of its result leaves the engine. The
-free-credit count drops on the edge after the pick cycle, one cycle late, so
-a pick happens only in a cycle that starts with at least four free credits
-by that count, which covers the picks of the cycle before. At most 131
-matches are ever in flight, the result queue never fills with results of the
-engine's own requests, and the crossbar is never stalled.
+free-credit count drops on the edge that ends the cycle in which the request
+is valid at ``dp_match{p}_*``, one cycle after the pick, so a pick happens
+only in a cycle that starts with at least four free credits by that count,
+which covers the picks of the cycle before. At most 131 matches are ever in
+flight, the engine's own results fill at most 125 of the queue's 128
+entries, and the crossbar is never stalled.
 
-A program that needs one match a cycle, such as 12 tables at one packet
-every 12 cycles, keeps that rate at every crossbar latency up to the stated
-limit of 100 cycles, with results returned in any order. The sizing is
-derived in :doc:`specification`.
+A program that needs one match a cycle, such as 12 independent tables at
+one packet every 12 cycles, keeps that rate at every crossbar latency up to
+the stated limit of 100 cycles, with results returned in any order, as long
+as a packet's residence at that latency fits the contexts (384 cycles at 32
+contexts). The sizing is derived in :doc:`specification`.
 
 Frame alignment
 ~~~~~~~~~~~~~~~

@@ -174,7 +174,7 @@ Cycles are named from the pick cycle ``F0``.
    * - ``F-1``
      - The descriptors are on ``rd_out``. Each port registers six copies of
        its predecessor mask, key-field mask and one-hot table id, each copy
-       serving six contexts (the last serves two), and one copy of the key
+       serving six contexts (the last serves the remainder), and one copy of the key
        selectors and target.
    * - ``F0``
      - Eligibility, the age pick and the scoreboard update, in one cycle.
@@ -810,51 +810,55 @@ request at ``dp_match`` in ``F1`` to the result at ``mx_result`` in ``R``,
 the round trip is ``L + 5`` cycles. The interface allows ``L`` up to 100, so
 the round trip is at most 105 cycles.
 
-The free-credit count is updated from the registered requests, on the edge
-after the pick cycle, so that the pick does not wait for its own credit
-count. The count therefore lags by one cycle of picks. A port is qualified
-only in a cycle that starts with at least four free credits by that count,
-which covers up to two picks in the cycle before and two in the current one.
-The number of matches whose credit has not returned therefore never exceeds
+The free-credit count is updated from the request registers, on the edge
+that ends ``F1``, so that the pick does not wait for its own credit count.
+The count therefore lags by one cycle of picks. A port is qualified only in
+a cycle that starts with at least four free credits by that count, which
+covers up to two picks in the cycle before and two in the current one. The
+number of matches whose credit has not returned therefore never exceeds
 131.
 
 Credits for the rate
 ^^^^^^^^^^^^^^^^^^^^
 
 The sizing case is a program that needs one match and one action word a
-cycle, such as 12 tables at one packet every 12 cycles. The action path then
-has no spare cycle, so throughput holds only while no pick waits for a
-credit. Three terms add up:
+cycle, such as 12 independent tables at one packet every 12 cycles. The
+action path then has no spare cycle, so the rate holds only while no pick
+waits for a credit.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 60 20 20
+At a fixed latency, a match picked in cycle ``p`` is read from the queue in
+``p + L + 2`` and its credit is counted free again from ``p + L + 5``. At
+the start of cycle ``t`` the count therefore holds the picks of cycles
+``t - L - 4`` to ``t - 2``, a window of ``L + 3`` cycles, and a pick in
+``t`` needs at least four credits free by it. The credits needed are the
+most picks in any window of ``L + 3`` cycles, plus four. At ``L`` = 100
+that is 103 + 4 = 107 for one pick every cycle.
 
-   * - Term
-     - Cycles
-     - Credits
-   * - Round trip at the maximum latency, one match a cycle
-     - 105
-     - 105
-   * - Reserve for the lagging count
-     - 
-     - 4
-   * - One packet's matches picked ahead of its action words
-     - 12
-     - 12
-   * - Total
-     -
-     - 121
+The two match ports let a packet's 12 matches be picked in as few as six
+cycles, while its action words leave at one a cycle, so the picks can run
+six matches ahead of the action path. When results return out of order,
+the credits move between the crossbar and the queue. A result that returns
+early waits in the queue, so the credit is held for as long as the action
+path takes to reach it. The bound still holds, because every cycle in which
+the queue reads returns one credit. Take the last cycle ``t0`` before ``t``
+in which the queue read nothing. Every credit held at ``t`` belongs to a
+pick after ``t0 - L - 2``, and ``t - t0`` credits have returned since
+``t0``, so the credits held are at most the picks in that window less
+``t - t0``. Over every order of results and every pick pattern of 12 matches
+in 12 cycles with at most two a cycle, this gives at most 111 credits held
+at ``L`` = 100. The worst pattern found picks ``0 0 0 0 1 2 2 2 2 2 0 1``
+matches in the cycles of a frame.
 
-The third term comes from the two match ports. A packet's 12 matches can be
-picked at up to two a cycle, in six cycles, while its action words leave at
-one a cycle, so the picks run up to one packet ahead of the action path.
-Results that return out of order, or early, hold their credits in the queue
-instead of in the crossbar, and do not change the total, because a credit is
-held from the pick to the action word whatever the order of the results. At
-a fixed latency the measured limit of 32 credits agrees with the first two
-rows: 32 credits held one match a cycle up to ``L`` = 23, a round trip of 28
-cycles, with four in reserve.
+The engine has 131, 20 more than that. The spare credits cover picks that
+are burstier than a 12-cycle pattern, which a longer program gives when its
+packets overlap.
+
+The rate also needs contexts. A packet holds its context from admission to
+retirement, so one packet every 12 cycles needs the packet's residence at
+the actual crossbar latency to be at most 32 x 12 = 384 cycles. A program
+of 12 independent tables at ``L`` = 100 stays about 125 cycles, while a
+chain of three dependent tables needs more than 320 cycles, since each
+level waits for the previous one's completion.
 
 Queue depth
 ^^^^^^^^^^^
@@ -864,38 +868,66 @@ store, so it holds a backlog whenever results arrive in bursts. Every result
 of the engine's own requests holds a credit while it waits, so the depth
 follows from the credits. A result leaves the queue in the cycle it drives
 the macro address (``R+1`` of its read) and holds its credit for two more
-cycles, in ``R+2`` and ``R+3``. After two cycles of reads, two credits are
-therefore held behind the queue at the start of every cycle, and a queue
-that has held entries for that long has been read in each of them. With
-``n`` entries in the queue and ``a`` results at the input at the start of a
-cycle, ``n + a + 2`` is at most 131, and the queue ends the cycle with
-``n + a - 1``, which is at most 128. A queue that has been reading for
-fewer than two cycles holds at most three entries.
+cycles, in ``R+2`` and ``R+3``. With ``n`` entries in the queue and ``a``
+results at the input at the start of a cycle, after at least two cycles of
+reads, ``n + a + 2`` is at most 131 less the credits that are free or at
+the crossbar.
 
-The queue is 128 entries, a power of two so that its pointers wrap without
-logic, and the credits are 128 + 3 = 131, which exceeds the 121 that the rate
-needs. The boundary cases are these:
+At least three credits are always free or at the crossbar while the queue
+is reading. Once the queue has read for five cycles, one credit returns in
+every cycle, and a match picked two cycles before has not yet returned its
+result. The rule of four free credits by the lagging count then keeps the
+count, one cycle earlier, at two or more, and together with that cycle's
+return and the match still at the crossbar that makes three. So ``n + a``
+is at most 126, and the queue ends the cycle with at most 125 entries. A
+queue that has read for fewer than five cycles holds at most four, since
+it grows by one a cycle at most.
 
-* Every credit is out: 128 results wait in the queue, one word is in
-  ``R+2``, one is in ``R+3`` and one match is at the crossbar or the input.
-* The queue holds 127 entries, one short of full, at the start of a cycle in
-  which two results arrive together. It reads one and ends the cycle full,
-  and nothing is dropped.
+The queue has 128 entries, a power of two so that its pointers wrap without
+logic, three more than the 125 that the engine's own results can fill. The
+boundary cases are these:
 
-A result that finds the queue full is dropped and sets
-``ERROR.result_overflow``. Only results that no request asked for can cause
-that, such as a duplicate or a result for a table that is not outstanding
-while the queue is full of marked entries, because a marked entry holds no
-credit.
+* Every credit is out, and the queue holds its most, 125 entries.
+* The queue holds 124 entries at the start of a cycle in which two results
+  arrive together. It reads one and ends the cycle with 125, and nothing is
+  dropped.
 
-The table gives the measured rate of a 12-table program at one packet every
-12 cycles, with the crossbar answering every request after a fixed latency
-and the datapath completing every action 8 cycles after its word. The
-interval is the mean over 100 packets that retire after the first 32. You
-can repeat it with ``make credit_sweep`` (``+test=credit_sweep``, which is
-not one of the sign-off runs). ``test=latency`` checks the interval at the
-maximum latency of 100 cycles (``FIGURE full_rate_interval``) and with
-latencies drawn from 1 to 100 cycles and returned out of order.
+Only results that break the crossbar's contract can fill the queue:
+
+* A result for a table that is not outstanding is marked, enters the queue,
+  sets ``ERROR.result_unexpected`` when it reaches the store and returns no
+  credit. Marked entries hold no credit, so enough of them fill the queue.
+* A result that finds the queue full is dropped and sets
+  ``ERROR.result_overflow``. When two results arrive with one entry left,
+  port 0's result is taken and port 1's dropped. A dropped result that a
+  request asked for never completes its table, so its context stays valid
+  and its credit is lost until a core reset.
+* A second result for a table that is still outstanding is not marked. It
+  returns a second credit and sends a second action word, so the count of
+  matches in flight can exceed 131.
+
+Software recovers from each of these by a core reset once the ``ERROR`` bit
+is seen.
+
+After a core reset, results of requests from before it still arrive, marked,
+up to 100 cycles after the last request, and they wait in the queue like
+any other. At up to two a cycle against one read, up to about 65 of them can
+still be queued when the drain ends at cycle 128, so the first results of
+new packets can wait up to about 37 cycles behind them. They hold no credit,
+and the queue holds at most about 64 entries in this overlap.
+``STATUS.idle`` needs the queue, the input stage and the store stages empty
+as well as all 131 credits free, so it stays low while they are read.
+
+Measured rate
+^^^^^^^^^^^^^
+
+The table gives the measured rate of 12 independent tables at one packet
+every 12 cycles, with the datapath completing every action 8 cycles after
+its word. The interval is the mean over 100 packets that retire after the
+first 32. ``make credit_sweep`` repeats the fixed latencies (it is not one
+of the sign-off runs), and ``test=latency`` checks the interval at the fixed
+maximum of 100 cycles (``FIGURE full_rate_interval``) and with latencies
+drawn from 1 to 100 cycles and returned out of order.
 
 .. list-table::
    :header-rows: 1
@@ -903,13 +935,16 @@ latencies drawn from 1 to 100 cycles and returned out of order.
 
    * - Crossbar latency (cycles)
      - Packet interval (cycles)
-     - Matches a cycle
-   * - 10
-     - measured after the change
-     - 
-   * - 100
-     - measured after the change
-     - 
+     - Credits held, mean
+   * - 10, fixed
+     - 12.000
+     - 19.7
+   * - 60, fixed
+     - 12.000
+     - 67.3
+   * - 100, fixed
+     - 12.000
+     - 103.9
 
 Over a long run the engine completes at most one table a cycle, so a program
 at one packet every 12 cycles can apply at most 12 tables per packet on
