@@ -1,7 +1,9 @@
 // Match result queue and credits
 
 module action_queue #(
-  parameter int CONTEXTS = 32
+  parameter int CONTEXTS = 32,
+  parameter int DEPTH = 128,
+  parameter int CREDITS = 131
 ) (
   input  logic                clk,
   input  logic                action_clk,
@@ -36,7 +38,7 @@ module action_queue #(
   input  logic [1:0]          request_valid,
   input  logic                credit_return,
   output logic                credits_ok,
-  output logic [5:0]          free_credits,
+  output logic [7:0]          free_credits,
 
   output logic                queue_empty,
   output logic                queue_busy,
@@ -44,8 +46,8 @@ module action_queue #(
   output logic                err_result_overflow
 );
 
-  localparam int DEPTH = 32;
   localparam int ENTRY_BITS = 15;
+  localparam int POINTER_BITS = $clog2(DEPTH);
   localparam int BANKS = 2;
 
   logic [1:0]                 in_valid_q;
@@ -65,9 +67,9 @@ module action_queue #(
   logic [ENTRY_BITS-1:0]      entry1;
 
   logic [ENTRY_BITS-1:0]      storage_q [DEPTH];
-  logic [4:0]                 read_ptr_q;
-  logic [4:0]                 write_ptr_q;
-  logic [5:0]                 count_q;
+  logic [POINTER_BITS-1:0]    read_ptr_q;
+  logic [POINTER_BITS-1:0]    write_ptr_q;
+  logic [7:0]                 count_q;
   logic                       stored_q;
   logic                       head_stored_q;
   logic [ENTRY_BITS-1:3]      front_q;
@@ -79,18 +81,18 @@ module action_queue #(
   logic                       store_first;
   logic                       store_second;
   logic [ENTRY_BITS-1:0]      first_data;
-  logic [4:0]                 second_ptr;
+  logic [POINTER_BITS-1:0]    second_ptr;
   logic [1:0]                 store_count;
   logic                       refill;
   logic                       stored_next;
   logic [ENTRY_BITS-1:0]      front_next;
 
-  logic [5:0]                 credit_up;
-  logic [5:0]                 credit_down1;
-  logic [5:0]                 credit_down2;
-  logic [5:0]                 credit_next;
+  logic [7:0]                 credit_up;
+  logic [7:0]                 credit_down1;
+  logic [7:0]                 credit_down2;
+  logic [7:0]                 credit_next;
   logic                       credit_next_ok;
-  logic [5:0]                 free_q;
+  logic [7:0]                 free_q;
   logic                       credits_ok_q;
 
   // Register results at the input
@@ -147,8 +149,8 @@ module action_queue #(
   assign context_ok[1] = in_valid_q[1] & (|(in_select_q[1] & ctx_valid_wide));
 
   // Drop results that find the queue full, port 0 first
-  assign accept0 = context_ok[0] & (count_q < 6'd32);
-  assign accept1 = context_ok[1] & ((count_q < 6'd31) | ((count_q == 6'd31) & !accept0));
+  assign accept0 = context_ok[0] & (count_q < 8'(DEPTH));
+  assign accept1 = context_ok[1] & ((count_q < 8'(DEPTH - 1)) | ((count_q == 8'(DEPTH - 1)) & !accept0));
 
   assign err_result_context = (in_valid_q[0] & !context_ok[0]) | (in_valid_q[1] & !context_ok[1]);
   assign err_result_overflow = (context_ok[0] & !accept0) | (context_ok[1] & !accept1);
@@ -200,15 +202,15 @@ module action_queue #(
     end
   end
 
-  assign second_ptr = write_ptr_q + 5'd1;
+  assign second_ptr = write_ptr_q + POINTER_BITS'(1);
   assign store_count = {1'b0, store_first} + {1'b0, store_second};
 
   always_ff @(posedge action_clk) begin
     for (int i = 0; i < DEPTH; i++) begin
-      if (store_first && (write_ptr_q == 5'(i))) begin
+      if (store_first && (write_ptr_q == POINTER_BITS'(i))) begin
         storage_q[i] <= first_data;
       end
-      else if (store_second && (second_ptr == 5'(i))) begin
+      else if (store_second && (second_ptr == POINTER_BITS'(i))) begin
         storage_q[i] <= entry1;
       end
     end
@@ -223,10 +225,10 @@ module action_queue #(
     end
     else begin
       if (stored_q) begin
-        read_ptr_q <= read_ptr_q + 5'd1;
+        read_ptr_q <= read_ptr_q + POINTER_BITS'(1);
       end
-      write_ptr_q <= write_ptr_q + 5'(store_count);
-      count_q <= count_q + 6'(store_count) - 6'(stored_q);
+      write_ptr_q <= write_ptr_q + POINTER_BITS'(store_count);
+      count_q <= count_q + 8'(store_count) - 8'(stored_q);
     end
   end
 
@@ -235,8 +237,8 @@ module action_queue #(
   // address leaves a register in the cycle the entry is read. The copy
   // head_stored_q steers the data and stored_q the pointers.
   assign refill = stored_q | store_first;
-  assign stored_next = (count_q > 6'd1) | store_first;
-  assign front_next = (count_q > 6'd1) ? storage_q[read_ptr_q + 5'd1] : first_data;
+  assign stored_next = (count_q > 8'd1) | store_first;
+  assign front_next = (count_q > 8'd1) ? storage_q[read_ptr_q + POINTER_BITS'(1)] : first_data;
 
   always_ff @(posedge action_clk) begin
     if (rst) begin
@@ -272,34 +274,34 @@ module action_queue #(
   // The count lags the pick by a cycle, so a pick needs four free credits to
   // cover the requests of the cycle before. Every outcome is formed from the
   // count alone, and the requests and the return only select one.
-  assign credit_up = (free_q == 6'd32) ? 6'd32 : free_q + 6'd1;
-  assign credit_down1 = free_q - 6'd1;
-  assign credit_down2 = free_q - 6'd2;
+  assign credit_up = (free_q == 8'(CREDITS)) ? 8'(CREDITS) : free_q + 8'd1;
+  assign credit_down1 = free_q - 8'd1;
+  assign credit_down2 = free_q - 8'd2;
 
   always_comb begin
     case ({credit_return, request_valid[1], request_valid[0]})
       3'b100: begin
         credit_next = credit_up;
-        credit_next_ok = (credit_up >= 6'd4);
+        credit_next_ok = (credit_up >= 8'd4);
       end
       3'b101, 3'b110, 3'b000: begin
         credit_next = free_q;
-        credit_next_ok = (free_q >= 6'd4);
+        credit_next_ok = (free_q >= 8'd4);
       end
       3'b111, 3'b001, 3'b010: begin
         credit_next = credit_down1;
-        credit_next_ok = (free_q >= 6'd5);
+        credit_next_ok = (free_q >= 8'd5);
       end
       default: begin
         credit_next = credit_down2;
-        credit_next_ok = (free_q >= 6'd6);
+        credit_next_ok = (free_q >= 8'd6);
       end
     endcase
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      free_q <= 6'd32;
+      free_q <= 8'(CREDITS);
       credits_ok_q <= 1'b1;
     end
     else if ((request_valid != 2'd0) || credit_return) begin

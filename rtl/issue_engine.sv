@@ -70,6 +70,12 @@ module issue_engine #(
 
   localparam int COPIES = (CONTEXTS + 5) / 6;
 
+  // Result queue and match credits
+  // The credits exceed the queue by the two words behind it and one more at
+  // the input, so results of the engine's own requests always find room.
+  localparam int QUEUE_DEPTH = 128;
+  localparam int CREDITS = QUEUE_DEPTH + 3;
+
   logic                              rst;
   logic                              core_ready;
   logic                              enable;
@@ -121,7 +127,7 @@ module issue_engine #(
   logic                              queue_empty;
   logic                              store_empty;
   logic                              credits_ok;
-  logic [5:0]                        free_credits;
+  logic [7:0]                        free_credits;
   logic                              credit_return;
 
   logic [CONTEXTS-1:0]               cpl_hit;
@@ -311,7 +317,9 @@ module issue_engine #(
 
   // Queue the match results
   action_queue #(
-    .CONTEXTS (CONTEXTS)
+    .CONTEXTS (CONTEXTS),
+    .DEPTH    (QUEUE_DEPTH),
+    .CREDITS  (CREDITS)
   ) u_action_queue (
     .clk                 (core_clk),
     .action_clk          (action_clk),
@@ -383,7 +391,8 @@ module issue_engine #(
 
   // Load the program
   prog_loader #(
-    .CONTEXTS (CONTEXTS)
+    .CONTEXTS (CONTEXTS),
+    .CREDITS  (CREDITS)
   ) u_prog_loader (
     .clk                   (core_clk),
     .rst                   (rst),

@@ -1,7 +1,8 @@
 // Program port, core side
 
 module prog_loader #(
-  parameter int CONTEXTS = 32
+  parameter int CONTEXTS = 32,
+  parameter int CREDITS = 131
 ) (
   input  logic                clk,
   input  logic                rst,
@@ -19,7 +20,7 @@ module prog_loader #(
   input  logic [CONTEXTS-1:0] ctx_valid,
   input  logic                aligned,
   input  logic                queue_empty,
-  input  logic [5:0]          free_credits,
+  input  logic [7:0]          free_credits,
   input  logic                store_empty,
 
   input  logic                err_result_context,
@@ -156,7 +157,7 @@ module prog_loader #(
                 | sel_mask_high | sel_contexts | sel_slot | sel_desc | sel_action;
 
   // Refuse program access while enabled or busy
-  assign idle = !(|ctx_valid) & queue_empty & (free_credits == 6'd32) & store_empty;
+  assign idle = !(|ctx_valid) & queue_empty & (free_credits == 8'(CREDITS)) & store_empty;
   assign program_space = (cmd_write & (sel_frame_length | sel_mask_low | sel_mask_high | sel_slot))
                        | sel_desc | sel_action;
   assign program_open = !ctrl_enable_q & idle;
@@ -282,7 +283,7 @@ module prog_loader #(
       register_rdata[0] = idle;
       register_rdata[1] = aligned;
       register_rdata[13:8] = valid_count_q;
-      register_rdata[21:16] = free_credits;
+      register_rdata[23:16] = free_credits;
     end
     if (sel_error) begin
       register_rdata[6:0] = error_q;
