@@ -6,7 +6,7 @@ HANDOFF_CORNERS := SS TT FF
 HANDOFF_SOURCE_SDC := constraints/issue_engine.sdc
 HANDOFF_SIGNOFF_DIR ?= build/signoff/$(TOP)
 HANDOFF_ODB := $(LAYOUT_DIR)/8_final.odb
-HANDOFF_COMMON := flow/handoff.tcl flow/lib.tcl flow/settings.tcl $(KIT_DIR)/macro_lib.txt
+HANDOFF_COMMON := flow/handoff.tcl flow/lib.tcl flow/settings.tcl scripts/abstract_pin_gaps.py $(KIT_DIR)/macro_lib.txt
 
 # Take each corner's parasitics from sign-off's extraction when it is newer than the
 # final DEF, and otherwise from the final stage, because an older extraction belongs
@@ -60,8 +60,10 @@ $(HANDOFF_MODELS): $(HANDOFF_DIR)/$(TOP)_%.lib: $(STAMP)/handoff_timing_%.sha $(
 	$(call handoff_session,$*,timing,$(HANDOFF_WORK)/views.sdc)
 
 # Abstract and the functional constraints as read, from the slow corner
+# The abstract blocks every layer over the whole block; gaps round the pins let a router above reach them.
 $(HANDOFF_DIR)/$(TOP).lef: $(STAMP)/handoff_abstract.sha
 	$(call handoff_session,SS,abstract,constraints/func.sdc)
+	@python3 scripts/abstract_pin_gaps.py $@
 
 $(HANDOFF_DIR)/$(TOP).sdc: $(HANDOFF_DIR)/$(TOP).lef ;
 
@@ -113,26 +115,46 @@ $(HANDOFF_DIR)/README.txt: $(HANDOFF_VIEWS)
 	} >$@
 	@echo "handoff: wrote $@"
 
+# Check the views: the text views, then the GDS against the abstract
+HANDOFF_CHECK_DEF ?= $(LAYOUT_DIR)/final.def
+handoff_check_text = python3 scripts/check_handoff.py $(1) --def $(HANDOFF_CHECK_DEF)
+handoff_check_gds = $(KLAYOUT) -b -r scripts/check_handoff_gds.py -rd folder=$(1) -rd platform=$(FLOW_HOME)/platforms/asap7
+
+define handoff_check
+@status=0; \
+$(call handoff_check_text,$(1)) || status=1; \
+$(call handoff_check_gds,$(1)) || status=1; \
+exit $$status
+endef
+
 # Build and check every view
 .PHONY: handoff check-handoff test-check-handoff
 handoff: $(HANDOFF_DIR)/README.txt
-	@python3 scripts/check_handoff.py $(HANDOFF_DIR)
+	$(call handoff_check,$(HANDOFF_DIR))
 
 check-handoff:
-	@python3 scripts/check_handoff.py $(HANDOFF_DIR)
+	$(call handoff_check,$(HANDOFF_DIR))
 
-# Show that the check fails on an abstract with one pin removed
+# Show each check failing on a copy of the views with one fault, and on that fault
+HANDOFF_SPOILS ?= lef_edge lef_layer lef_size lef_covered gds_top gds_label lib_related lib_setup netlist_withdrawn netlist_nine
+HANDOFF_SPOILED := $(HANDOFF_WORK)/spoiled
+
 test-check-handoff: $(HANDOFF_DIR)/README.txt
-	@rm -rf $(HANDOFF_WORK)/spoiled
-	@mkdir -p $(HANDOFF_WORK)/spoiled
-	@for file in $(HANDOFF_DIR)/*; do ln -s $$(realpath $$file) $(HANDOFF_WORK)/spoiled/; done
-	@rm $(HANDOFF_WORK)/spoiled/$(TOP).lef
-	@python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
-	    print(re.sub(r"  PIN dp_action_valid\n.*?  END dp_action_valid\n", "", text, count=1, flags=re.S), end="")' \
-	    $(HANDOFF_DIR)/$(TOP).lef >$(HANDOFF_WORK)/spoiled/$(TOP).lef
-	@echo "test-check-handoff: removed pin dp_action_valid from a copy of the abstract"
-	@if python3 scripts/check_handoff.py $(HANDOFF_WORK)/spoiled; then \
-	    echo "test-check-handoff: FAIL, the check passed a spoiled abstract"; exit 1; \
-	else \
-	    echo "test-check-handoff: the check failed on the spoiled abstract, as it must"; \
-	fi
+	@rm -rf $(HANDOFF_SPOILED)
+	@failed=0; \
+	for fault in $(HANDOFF_SPOILS); do \
+	    folder=$(HANDOFF_SPOILED)/$$fault; \
+	    python3 scripts/spoil_handoff.py $$fault $(HANDOFF_DIR) $$folder || { failed=1; continue; }; \
+	    case $$fault in \
+	        gds_*) check="$(call handoff_check_gds,$$folder)" ;; \
+	        *) check="$(call handoff_check_text,$$folder)" ;; \
+	    esac; \
+	    if $$check >$$folder.log 2>&1; then \
+	        echo "test-check-handoff: FAIL, the check passed $$fault, see $$folder.log"; failed=1; \
+	    elif grep -E -f $$folder.expected $$folder.log; then \
+	        echo "test-check-handoff: $$fault failed the check, as it must"; \
+	    else \
+	        echo "test-check-handoff: FAIL, $$fault failed the check for another reason, see $$folder.log"; failed=1; \
+	    fi; \
+	done; \
+	exit $$failed
