@@ -110,6 +110,24 @@ test-checks:
 early: $(SYNTH_NETLIST)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(SYNTH_NETLIST) --out $(EARLY_DIR)
 
+# Proof that the engine's own queue count stays below the depth, so a result on port 0 is never dropped.
+# The tight task bounds the count at 1 and must fail, to show that the proof can fail.
+FORMAL_DIR := build/formal
+
+.PHONY: formal
+formal:
+	@mkdir -p $(FORMAL_DIR)
+	@echo "formal: queue depth proof"
+	@cd formal && sby -f -d ../$(FORMAL_DIR)/queue_depth_prove queue_depth.sby prove >../$(FORMAL_DIR)/prove.log 2>&1 \
+	    || { grep -E 'Assert failed|summary|ERROR' ../$(FORMAL_DIR)/prove.log; echo "formal: FAIL, the proof did not pass"; exit 1; }
+	@grep -E 'summary: successful proof' $(FORMAL_DIR)/prove.log
+	@echo "formal: the same proof with the count bounded at 1 must fail"
+	@cd formal && if sby -f -d ../$(FORMAL_DIR)/queue_depth_tight queue_depth.sby tight >../$(FORMAL_DIR)/tight.log 2>&1; then \
+	    echo "formal: FAIL, the tight bound passed"; exit 1; fi
+	@grep -q 'Assert failed' $(FORMAL_DIR)/tight.log || { echo "formal: FAIL, the tight run failed without a counterexample"; exit 1; }
+	@grep -E 'failed assertion' $(FORMAL_DIR)/tight.log
+	@echo "formal: pass"
+
 # Continuous integration
 .PHONY: ci
 ci:

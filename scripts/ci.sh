@@ -38,6 +38,7 @@ mkdir -p build/ci
 step "sign-off function group" signoff_partial build/ci/function.log \
     --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 step "four-state check after reset" make --no-print-directory xcheck
+step "queue depth proof" make --no-print-directory formal
 
 # Synthesis and its checks
 step "kit set-up" make --no-print-directory kit
