@@ -177,12 +177,16 @@ by their record in ``runs/``.
      - The boundary cases of the first text (a full queue with every credit
        out, and two results into a queue one short of full) cannot occur.
        At least three credits are free or at the crossbar whenever the
-       queue reads, so the engine's own results fill at most 125 entries.
+       queue reads and results come a cycle or more after the request, so
+       the engine's own results fill at most 125 entries.
      - minor
-     - The specification gives 125 as the most that the engine's own results
-       fill, with the argument, and the boundary cases at 125 and at 124
-       with two results. A full queue needs results outside the contract.
-     - ``test=latency`` boundary cases, ``test=stray`` for the full queue
+     - The specification gives the bound with the argument: 125 entries,
+       and 126 when the crossbar answers in the cycle of the request, which
+       the interface does not rule out. The accept rule lets the queue end
+       a cycle with at most 127, so a port 0 result always finds room. The
+       boundary cases are restated at 126 and 127.
+     - ``test=latency`` boundary cases (``FIGURE queue_peak``),
+       ``make formal`` for the 127 bound
    * - DR-18
      - The interface promised one match a cycle at 100 cycles for any
        12-table program, but a chain of three dependent tables stays more

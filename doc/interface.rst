@@ -388,16 +388,19 @@ sticky bit in ``ERROR`` and has the outcome given.
    * - Result whose context is ``CONTEXTS`` or above, or not valid
      - Dropped at the input
      - ``result_context``
-   * - Result that finds the queue full: 32 results held at the start of
+   * - Result that finds the queue full: 128 results held at the start of
        the cycle after it arrives, counting a port 0 result of the same
        cycle first. A result that leaves in that cycle frees no place for
-       it.
+       it. The queue reads in every cycle in which it holds a result, so
+       only a port 1 result that arrives beside a port 0 result while 127
+       are held is dropped.
      - Dropped at the input
      - ``result_overflow``
    * - Result whose table is not issued, or already complete, for its
        context, checked in the cycle after it arrives
      - Goes through the queue and the store, but no action word leaves, no
-       scoreboard state changes and no credit returns
+       scoreboard state changes and no credit returns. The error bit is set
+       as the result passes the store, after its wait in the queue.
      - ``result_unexpected``
    * - Completion whose context is ``CONTEXTS`` or above, or whose count is zero
      - Dropped
@@ -413,7 +416,7 @@ The checks rest on the one-result and one-completion rules and do not
 cover every breach of them. A second result for the same issued table that
 arrives before the first one's action word has left passes the check, and
 both action words leave. Both return a credit, and the free-credit count
-stops at 32. A spare completion for a context whose count is above zero is
+stops at 131. A spare completion for a context whose count is above zero is
 taken as real and can release a field early. A stray result that waits in
 the queue holds an entry without a credit, so the queue can fill and drop a
 real result, whose context then never retires until a core reset. The
@@ -555,7 +558,7 @@ Core reset alone
 While ``core_rst_n`` is low, and for 128 cycles after the synchronized
 reset ends (the drain), ``pd_admit_ready`` is 0 and results and completions
 are ignored. The core reset clears every context, the result queue and the
-action pipeline, the credits (to 32), ``CTRL``, ``ERROR``, ``FRAME_LENGTH``
+action pipeline, the credits (to 131), ``CTRL``, ``ERROR``, ``FRAME_LENGTH``
 (to 32), ``TABLE_MASK``, the slot table's valid bits and the frame
 alignment. The descriptor and action memories keep their contents, and so do
 the slot table's table numbers. No output pulses while in reset:
@@ -567,6 +570,9 @@ software afterwards.
 An AHB access that reaches the core while it is in reset or draining gets an
 ERROR response and has no effect. An access that the core was executing when
 the reset came gets an ERROR response, and may or may not have taken effect.
+An access answered OKAY has taken effect even when a core reset follows it,
+so a slot write answered OKAY leaves its table numbers in place and the
+reset clears only their valid bits.
 The AHB side needs no reset of its own for this.
 
 AHB reset alone

@@ -864,44 +864,55 @@ Queue depth
 ^^^^^^^^^^^
 
 The queue takes up to two results a cycle and gives one a cycle to the
-store, so it holds a backlog whenever results arrive in bursts. Every result
-of the engine's own requests holds a credit while it waits, so the depth
-follows from the credits. A result leaves the queue in the cycle it drives
-the macro address (``R+1`` of its read) and holds its credit for two more
-cycles, in ``R+2`` and ``R+3``. With ``n`` entries in the queue and ``a``
-results at the input at the start of a cycle, after at least two cycles of
-reads, ``n + a + 2`` is at most 131 less the credits that are free or at
-the crossbar.
+store, so it holds a backlog whenever results arrive in bursts. Write ``n``
+for the entries held at the start of a cycle, the one read in that cycle
+included, and ``a`` for the results at the input. The queue ends the cycle
+with ``n + a - 1`` when it holds any. It takes port 0's result while ``n`` is
+below 128, and port 1's while ``n`` plus port 0's result is below 128, so
+the read of the same cycle frees no place. Because the queue reads in every
+cycle in which it holds an entry, it never ends a cycle with more than 127,
+and a result on port 0 always finds room. ``make formal`` proves both by
+induction on the RTL.
 
-At least three credits are always free or at the crossbar while the queue
-is reading. Once the queue has read for five cycles, one credit returns in
-every cycle, and a match picked two cycles before has not yet returned its
-result. The rule of four free credits by the lagging count then keeps the
-count, one cycle earlier, at two or more, and together with that cycle's
-return and the match still at the crossbar that makes three. So ``n + a``
-is at most 126, and the queue ends the cycle with at most 125 entries. A
-queue that has read for fewer than five cycles holds at most four, since
-it grows by one a cycle at most.
+Every result of the engine's own requests holds a credit while it waits, so
+its depth follows from the credits. A result leaves the queue in the cycle
+it drives the macro address (``R+1`` of its read) and holds its credit for
+two more cycles, in ``R+2`` and ``R+3``. Once the queue has read for a few
+cycles, ``n + a + 2`` is therefore at most 131 less the credits that are
+free or belong to matches not yet at the input.
+
+Those are at least two. The free-credit count at the start of a cycle ``t``
+is at least two while the queue reads, because a pick needs four by that
+count and at most two picks and one return come between it and ``t``. The
+count at ``t`` leaves out only the picks of ``t - 1``, which are still in
+the request registers. So ``n + a`` is at most 127, and the queue ends the
+cycle with at most 126 entries. When the crossbar answers at least a cycle
+after the request, the picks of ``t - 2`` are also still at the crossbar,
+which makes three and at most 125 entries. A queue that has read for fewer
+than five cycles holds at most four, since it grows by one a cycle at most.
 
 The queue has 128 entries, a power of two so that its pointers wrap without
-logic, three more than the 125 that the engine's own results can fill. The
-boundary cases are these:
+logic, and the engine's own results fill at most 126 of the 127 that it can
+hold. The boundary cases are these:
 
-* Every credit is out, and the queue holds its most, 125 entries.
-* The queue holds 124 entries at the start of a cycle in which two results
-  arrive together. It reads one and ends the cycle with 125, and nothing is
-  dropped.
+* Every credit is out and the queue holds its most, 126 entries, with
+  results that come back in the cycle of their request.
+* The queue holds 126 entries at the start of a cycle in which two results
+  arrive together. It takes both and ends the cycle with 127, one short of
+  its 128 places. This needs one result that breaks the crossbar's contract,
+  such as a duplicate.
+* With 127 held, two results arrive together. Port 0's is taken and port
+  1's is dropped.
 
 Only results that break the crossbar's contract can fill the queue:
 
 * A result for a table that is not outstanding is marked, enters the queue,
   sets ``ERROR.result_unexpected`` when it reaches the store and returns no
   credit. Marked entries hold no credit, so enough of them fill the queue.
-* A result that finds the queue full is dropped and sets
-  ``ERROR.result_overflow``. When two results arrive with one entry left,
-  port 0's result is taken and port 1's dropped. A dropped result that a
-  request asked for never completes its table, so its context stays valid
-  and its credit is lost until a core reset.
+* A result that finds no room is dropped and sets ``ERROR.result_overflow``.
+  Only a result on port 1 can be dropped. A dropped result that a request
+  asked for never completes its table, so its context stays valid and its
+  credit is lost until a core reset.
 * A second result for a table that is still outstanding is not marked. It
   returns a second credit and sends a second action word, so the count of
   matches in flight can exceed 131.
