@@ -934,15 +934,18 @@ Measured rate
 
 The table gives the measured rate of 12 independent tables at one packet
 every 12 cycles, with the datapath completing every action 8 cycles after
-its word. The interval is the mean over 100 packets that retire after the
-first 32. ``make credit_sweep`` repeats the fixed latencies (it is not one
+its word, on the RTL of commit ``6e15fed``. The interval is the mean over
+the packets that retire after the first 32 (100 at a fixed latency), and no
+pick waited for a credit in any row. ``make credit_sweep`` repeats the fixed latencies (it is not one
 of the sign-off runs), and ``test=latency`` checks the interval at the fixed
 maximum of 100 cycles (``FIGURE full_rate_interval``) and with latencies
-drawn from 1 to 100 cycles and returned out of order.
+drawn from 1 to 100 cycles and returned out of order (``FIGURE
+random_latency_interval``). The drawn run lies below 12 because packets that
+waited at the input catch up once results return early.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 33 33
+   :widths: 40 30 30
 
    * - Crossbar latency (cycles)
      - Packet interval (cycles)
@@ -950,12 +953,24 @@ drawn from 1 to 100 cycles and returned out of order.
    * - 10, fixed
      - 12.000
      - 19.7
+   * - 23, fixed
+     - 12.000
+     - 32.3
+   * - 40, fixed
+     - 12.000
+     - 48.5
    * - 60, fixed
      - 12.000
      - 67.3
+   * - 80, fixed
+     - 12.000
+     - 85.8
    * - 100, fixed
      - 12.000
      - 103.9
+   * - 1 to 100, drawn for each result, out of order
+     - 11.960
+     - 65.6
 
 Over a long run the engine completes at most one table a cycle, so a program
 at one packet every 12 cycles can apply at most 12 tables per packet on
