@@ -327,6 +327,9 @@ dict for {depth count} $gate_depths {
     puts "clock_tree: $count coarse gates $depth cells below the port"
 }
 
+# Stitch the chains again along the tree's leaves
+source [file join [file dirname [info script]] scan_restitch.tcl]
+
 # Time against the built tree and repair
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)

@@ -18,13 +18,17 @@ endef
 
 # Stage inputs, by content
 FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/macro_place.tcl flow/pin_place.tcl flow/tap_cells.tcl flow/power_grid.tcl flow/scan_swap.tcl
-GLOBAL_PLACE_SCRIPTS := flow/global_place.tcl flow/scan_stitch.tcl flow/place_checks.tcl
+GLOBAL_PLACE_SCRIPTS := flow/global_place.tcl flow/scan_stitch.tcl flow/scan_procs.tcl flow/place_checks.tcl
+CLOCK_TREE_SCRIPTS := flow/clock_tree.tcl flow/scan_restitch.tcl flow/scan_procs.tcl
 
 $(STAMP)/layout_floorplan.sha: $(SYNTH_NETLIST) $(KIT_DIR)/kit.mk FORCE
 	$(call content_stamp,$(SYNTH_NETLIST) $(LAYOUT_COMMON) $(FLOORPLAN_SCRIPTS),$(THREADS))
 
 $(STAMP)/layout_global_place.sha: FORCE
 	$(call content_stamp,$(GLOBAL_PLACE_SCRIPTS),$(THREADS))
+
+$(STAMP)/layout_clock_tree.sha: FORCE
+	$(call content_stamp,$(CLOCK_TREE_SCRIPTS),$(THREADS))
 
 $(STAMP)/layout_%.sha: FORCE
 	$(call content_stamp,flow/$*.tcl,$(THREADS))
@@ -126,6 +130,11 @@ LAYOUT_PICTURE_DEF ?= $(LAYOUT_DIR)/final.def
 picture: $(LAYOUT_PICTURE_DEF)
 	@QT_QPA_PLATFORM=offscreen MACRO_LEF_LIST=$(KIT_DIR)/macro_lef.txt PICTURE_DEF=$(LAYOUT_PICTURE_DEF) \
 	    PICTURE_PNG=$(LAYOUT_DIR)/$(TOP).png $(OPENROAD) scripts/picture.tcl 2>&1 | grep -E '^picture'
+
+# Floorplan picture: outline, macros, fences, cells coloured by unit and pins by neighbour
+.PHONY: floorplan-picture
+floorplan-picture: $(LAYOUT_PICTURE_DEF)
+	@python3 scripts/floorplan_picture.py $(LAYOUT_PICTURE_DEF) $(LAYOUT_DIR)/floorplan.png
 
 # Views that the stages write beside their databases
 $(LAYOUT_DIR)/2_global_place.def: $(LAYOUT_DIR)/2_global_place.odb ;

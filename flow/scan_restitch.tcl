@@ -1,0 +1,209 @@
+# Scan chain order by clock leaf
+
+# The chains were stitched after global placement, before the tree existed,
+# and a link between two leaves of the tree needs hold buffers for their skew.
+# Each chain keeps its flops, its ports and its tail rule, and is stitched
+# again leaf by leaf, so that it leaves each leaf once.
+
+source [file join [file dirname [info script]] scan_procs.tcl]
+
+# Follow a net through buffers to the SI pins it feeds
+proc scan_loads {net} {
+    set found {}
+    set pending [list $net]
+    for {set step 0} {[llength $pending] > 0 && $step < 64} {incr step} {
+        set current [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        foreach iterm [$current getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[[$iterm getMTerm] getName] eq "SI"} {
+                lappend found $iterm
+            } elseif {[regexp {^BUF} [[$inst getMaster] getName]]} {
+                lappend pending [[$inst findITerm Y] getNet]
+            }
+        }
+    }
+    return $found
+}
+
+# Find the load on a flop's QN net that leads to a scan output port
+proc scan_out_load {net port} {
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getName] eq $port} {
+            return $bterm
+        }
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {![regexp {^BUF} [[$inst getMaster] getName]]} {
+            continue
+        }
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL" && [scan_out_load $output $port] ne ""} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+# Read a chain from its scan input port, link by link
+proc read_chain {block index} {
+    set net [[$block findBTerm "scan_in\[$index\]"] getNet]
+    set head_loads [scan_loads $net]
+    if {[llength $head_loads] != 1} {
+        error "scan_restitch: scan_in\[$index\] reaches [llength $head_loads] SI pins, not one"
+    }
+    set head_net [[lindex $head_loads 0] getNet]
+    set chain {}
+    set load [lindex $head_loads 0]
+    while {$load ne ""} {
+        set inst [$load getInst]
+        lappend chain $inst
+        set loads [scan_loads [[$inst findITerm QN] getNet]]
+        if {[llength $loads] > 1} {
+            error "scan_restitch: [$inst getName] feeds [llength $loads] SI pins"
+        }
+        set load [lindex $loads 0]
+    }
+    return [list $head_net $chain]
+}
+
+# Order groups of flops in a serpentine over bands of their centres
+proc order_groups {groups band} {
+    set keyed {}
+    dict for {leaf flops} $groups {
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach inst $flops {
+            lassign [$inst getLocation] x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+        }
+        set x [expr {$sum_x / [llength $flops]}]
+        set y [expr {$sum_y / [llength $flops]}]
+        set row [expr {int($y / $band)}]
+        lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $leaf $x $y]
+    }
+    return [lsort -command compare_keys $keyed]
+}
+
+proc compare_keys {a b} {
+    foreach index {0 1} {
+        set difference [expr {[lindex $a $index] - [lindex $b $index]}]
+        if {$difference != 0} {
+            return [expr {$difference < 0 ? -1 : 1}]
+        }
+    }
+    return [string compare [lindex $a 2] [lindex $b 2]]
+}
+
+# Order a leaf's flops along the way from the group before to the group after
+proc order_within {flops from_x from_y to_x to_y} {
+    set dx [expr {$to_x - $from_x}]
+    set dy [expr {$to_y - $from_y}]
+    set keyed {}
+    foreach inst $flops {
+        lassign [$inst getLocation] x y
+        lappend keyed [list [expr {$x * $dx + $y * $dy}] [$inst getName] $inst]
+    }
+    set ordered {}
+    foreach item [lsort -real -index 0 [lsort -index 1 $keyed]] {
+        lappend ordered [lindex $item 2]
+    }
+    return $ordered
+}
+
+proc leaf_of {inst} {
+    return [[[$inst findITerm CLK] getNet] getName]
+}
+
+proc count_crossings {chain} {
+    set crossings 0
+    for {set k 1} {$k < [llength $chain]} {incr k} {
+        if {[leaf_of [lindex $chain $k]] ne [leaf_of [lindex $chain [expr {$k - 1}]]]} {
+            incr crossings
+        }
+    }
+    return $crossings
+}
+
+# Note each flop's clock, for the tail rule
+set domain [dict create]
+foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+        dict set domain $inst [clock_port [$inst findITerm CLK]]
+    }
+}
+
+set restitch_band [um 20.0]
+set chain_count [expr {$scan_core_chains + 1}]
+set crossings_before 0
+set crossings_after 0
+for {set index 0} {$index < $chain_count} {incr index} {
+    lassign [read_chain $block $index] head_net chain
+    set tail [lindex $chain end]
+    set port "scan_out\[$index\]"
+    set out_load [scan_out_load [[$tail findITerm QN] getNet] $port]
+    if {$out_load eq ""} {
+        error "scan_restitch: $port is not reached from the tail [$tail getName]"
+    }
+
+    # Group the chain's flops by the leaf net on their clock pins
+    set groups [dict create]
+    foreach inst $chain {
+        dict lappend groups [leaf_of $inst] $inst
+    }
+
+    # Walk the leaves in order, each leaf's flops from the last leaf towards the next
+    set keyed [order_groups $groups $restitch_band]
+    lassign [[lindex $chain 0] getLocation] from_x from_y
+    set order {}
+    for {set k 0} {$k < [llength $keyed]} {incr k} {
+        set item [lindex $keyed $k]
+        if {$k + 1 < [llength $keyed]} {
+            set to_x [lindex $keyed [expr {$k + 1}] 3]
+            set to_y [lindex $keyed [expr {$k + 1}] 4]
+        } else {
+            set to_x [lindex $item 3]
+            set to_y [lindex $item 4]
+            if {$to_x == $from_x && $to_y == $from_y} {
+                set to_x [expr {$to_x + 1}]
+            }
+        }
+        set leaf_flops [order_within [dict get $groups [lindex $item 2]] $from_x $from_y $to_x $to_y]
+        lappend order {*}$leaf_flops
+        lassign [[lindex $leaf_flops end] getLocation] from_x from_y
+    }
+    if {[llength $order] != [llength $chain]} {
+        error "scan_restitch: chain $index lost flops in the new order"
+    }
+
+    # End on no synchronizer's first stage
+    set length [llength $order]
+    for {set k [expr {$length - 1}]} {$k > 0 && [first_stage [lindex $order $k] $domain]} {incr k -1} {}
+    if {$k != $length - 1} {
+        set order [concat [lrange $order 0 [expr {$k - 1}]] [lrange $order [expr {$k + 1}] end] [list [lindex $order $k]]]
+    }
+
+    # Stitch QN to SI in the new order and move the scan output to the new tail
+    set previous $head_net
+    foreach inst $order {
+        set si [$inst findITerm SI]
+        $si disconnect
+        $si connect $previous
+        set previous [[$inst findITerm QN] getNet]
+    }
+    $out_load disconnect
+    $out_load connect $previous
+    incr crossings_before [count_crossings $chain]
+    incr crossings_after [count_crossings $order]
+    puts [format "scan_restitch: chain %d, %d flops on %d leaves, %d leaf crossings before and %d after" \
+        $index $length [dict size $groups] [count_crossings $chain] [count_crossings $order]]
+}
+puts "scan_restitch: $crossings_before leaf crossings before and $crossings_after after"
