@@ -49,37 +49,41 @@ set core [at_mean_arrival core_clk]
 set fabric [at_mean_arrival fabric_clk]
 set tester 4000
 
+# Hold at the ports against a zero budget. The routed ECO sets port_hold_margin
+# to repair port paths with room for a top's flat timing, and nothing else does.
+set port_hold [expr {[info exists ::port_hold_margin] ? -$::port_hold_margin : 0}]
+
 # Datapath, east edge
 set dp_budget [expr {$shift ? $tester : 444}]
 set dp_inputs [get_ports {dp_done_valid dp_done_context*}]
 set dp_outputs [get_ports {dp_admit_* dp_match0_* dp_match1_* dp_action_* dp_retire_*}]
-set_input_delay {*}$core -min 0 $dp_inputs
+set_input_delay {*}$core -min $port_hold $dp_inputs
 set_input_delay {*}$core -max $dp_budget $dp_inputs
-set_output_delay {*}$core -min 0 $dp_outputs
+set_output_delay {*}$core -min $port_hold $dp_outputs
 set_output_delay {*}$core -max $dp_budget $dp_outputs
 
 # Memory crossbar, north edge
 set mx_budget [expr {$shift ? $tester : 611}]
 set mx_inputs [get_ports {mx_result0_* mx_result1_* mx_frame_start}]
-set_input_delay {*}$core -min 0 $mx_inputs
+set_input_delay {*}$core -min $port_hold $mx_inputs
 set_input_delay {*}$core -max $mx_budget $mx_inputs
 
 # Packet distributor, west edge
 set pd_budget [expr {$shift ? $tester : 555}]
 set pd_inputs [get_ports {pd_admit_valid pd_admit_id*}]
 set pd_outputs [get_ports pd_admit_ready]
-set_input_delay {*}$core -min 0 $pd_inputs
+set_input_delay {*}$core -min $port_hold $pd_inputs
 set_input_delay {*}$core -max $pd_budget $pd_inputs
-set_output_delay {*}$core -min 0 $pd_outputs
+set_output_delay {*}$core -min $port_hold $pd_outputs
 set_output_delay {*}$core -max $pd_budget $pd_outputs
 
 # AHB-Lite, west edge
 set ahb_budget [expr {$shift ? $tester : 1500}]
 set ahb_inputs [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready ahb_hresetn}]
 set ahb_outputs [get_ports {ahb_hrdata* ahb_hreadyout ahb_hresp}]
-set_input_delay {*}$fabric -min 0 $ahb_inputs
+set_input_delay {*}$fabric -min $port_hold $ahb_inputs
 set_input_delay {*}$fabric -max $ahb_budget $ahb_inputs
-set_output_delay {*}$fabric -min 0 $ahb_outputs
+set_output_delay {*}$fabric -min $port_hold $ahb_outputs
 set_output_delay {*}$fabric -max $ahb_budget $ahb_outputs
 
 # Scan chains, south edge
@@ -88,13 +92,13 @@ set scan_outputs [get_ports {scan_out[*]}]
 set scan_core_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set scan_core_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 if {$shift} {
-    set_input_delay {*}$core -min 0 $scan_core_inputs
+    set_input_delay {*}$core -min $port_hold $scan_core_inputs
     set_input_delay {*}$core -max $tester $scan_core_inputs
-    set_output_delay {*}$core -min 0 $scan_core_outputs
+    set_output_delay {*}$core -min $port_hold $scan_core_outputs
     set_output_delay {*}$core -max $tester $scan_core_outputs
-    set_input_delay {*}$fabric -min 0 [get_ports {scan_in[7]}]
+    set_input_delay {*}$fabric -min $port_hold [get_ports {scan_in[7]}]
     set_input_delay {*}$fabric -max $tester [get_ports {scan_in[7]}]
-    set_output_delay {*}$fabric -min 0 [get_ports {scan_out[7]}]
+    set_output_delay {*}$fabric -min $port_hold [get_ports {scan_out[7]}]
     set_output_delay {*}$fabric -max $tester [get_ports {scan_out[7]}]
 } else {
     # Bound scan_in to the chain heads by one core period, because the tester drives it only in shift.
@@ -115,6 +119,7 @@ set_false_path -hold -from [get_ports core_rst_n]
 
 # Handshake between the clocks
 # Bound the request and the held command into the core by one core period, because the clocks are asynchronous.
+# The held command reaches the SRAMs' data, address and enable pins and the slot table, so the bound covers them too.
 set_max_delay 1111 -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks core_clk]
 # Bound the acknowledge and the held response back by one core period, because the clocks are asynchronous.
 set_max_delay 1111 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fabric_clk]

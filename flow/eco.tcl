@@ -2,6 +2,11 @@
 
 source [file join [file dirname [info script]] lib.tcl]
 
+# Repair port hold to 10 ps
+# The block is timed again flat at the top, where its port paths can read a
+# few ps less hold than here. The constraints tighten only the ports' minimum
+# delays, and only in this stage.
+set ::port_hold_margin 10
 load_stage 6_detail_route 1
 set block [ord::get_db_block]
 
@@ -99,6 +104,10 @@ repair_timing -hold -hold_margin 3
 report_stage 6_eco_func
 unset_path_exceptions -hold -from [get_ports {scan_in[*]}]
 unset_path_exceptions -hold -to [get_ports {scan_out[*]}]
+# Take back the functional bounds on the scan ports too, because against the
+# shift budgets they leave false setup misses that stop the hold repair short.
+unset_path_exceptions -setup -from [get_ports {scan_in[*]}]
+unset_path_exceptions -setup -to [get_ports {scan_out[*]}]
 unset_case_analysis [get_ports scan_en]
 read_sdc [file join [file dirname $::env(SDC_FILE)] shift.sdc]
 repair_timing -hold -hold_margin 3
