@@ -491,7 +491,88 @@ declares them with the outputs tied low. Every flop is swapped for its scan
 twin at the floorplan, and the chains are stitched by location after global
 placement. Chains 0 to 6 hold the ``core_clk`` flops in balanced lengths,
 and chain 7 holds the 109 ``fabric_clk`` flops only, so no chain mixes
-clocks. The current netlist gives core chains of 1,894 or 1,895 flops.
+clocks. The current netlist gives core chains of 2,101 or 2,102 flops.
+
+Once the clock tree is built, each chain is stitched again in the order of
+the tree's leaves, so that it enters and leaves each leaf once. A link
+between two leaves sees their skew and needs hold buffers, and a link
+inside one leaf does not. Each chain keeps its flops and its ports.
+
+.. _spec-exceptions:
+
+Timing exceptions
+~~~~~~~~~~~~~~~~~
+
+The constraints hold ten exceptions, all for asynchronous inputs, the
+handshake between the clocks and the scan ports outside shift. The table
+gives the endpoints that each one covers on the routed netlist, as
+``scripts/exception_report.py`` counts them. Their sum over both modes,
+8,088, is sign-off's count of excepted endpoints.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 10 50
+
+   * - Exception
+     - Mode
+     - Endpoints
+     - What they are, and the reason
+   * - ``set_max_delay 1111`` from ``scan_in``
+     - func
+     - 8
+     - The SI pins of the eight chain heads. The tester drives ``scan_in``
+       only in shift.
+   * - ``set_false_path -hold`` from ``scan_in``
+     - func
+     - 8
+     - The same eight pins. The tester holds ``scan_in`` static outside
+       shift.
+   * - ``set_max_delay 1111`` to ``scan_out``
+     - func
+     - 8
+     - The eight ``scan_out`` ports. The tester reads them only in shift.
+   * - ``set_false_path -hold`` to ``scan_out``
+     - func
+     - 8
+     - The same eight ports, for the same reason.
+   * - ``set_max_delay 1111`` from ``core_rst_n``
+     - func, shift
+     - 1 in each
+     - The first stage of ``reset_sync``. The reset is asynchronous at the
+       port.
+   * - ``set_false_path -hold`` from ``core_rst_n``
+     - func, shift
+     - 1 in each
+     - The same pin, which has no hold relation to the port.
+   * - ``set_max_delay 1111`` from ``fabric_clk`` to ``core_clk``
+     - func, shift
+     - 1,976 in each
+     - The request's synchronizer, and every pin that the held command
+       (address, write data, write flag) reaches in the core: the SRAMs'
+       write data (1,088), address (76) and enables (16), the slot table
+       (448), the loader's registers (341) and seven more. The clocks are
+       asynchronous, and the handshake holds the command stable from before
+       the synchronized request until the acknowledge falls.
+   * - ``set_max_delay 1111`` from ``core_clk`` to ``fabric_clk``
+     - func, shift
+     - 37 in each
+     - The ``ahb_slave`` registers that take the acknowledge's synchronizer
+       and the held response. The response is held stable in the same way.
+   * - ``set_false_path -hold`` from ``fabric_clk`` to ``core_clk``
+     - func, shift
+     - 1,976 in each
+     - The endpoints of the bound into the core. The asynchronous clocks
+       have no hold relation.
+   * - ``set_false_path -hold`` from ``core_clk`` to ``fabric_clk``
+     - func, shift
+     - 37 in each
+     - The endpoints of the bound back, for the same reason.
+
+In shift the two clocks come from the tester at 10 ns with no stated phase
+relation, so the crossing exceptions stay. No shift path crosses them,
+because no chain mixes the clocks. Sign-off reports twelve exceptions where
+the constraints hold ten. The two more are most likely the case analysis on
+``scan_en`` in each mode, which this count does not include.
 
 .. _spec-floorplan:
 
