@@ -230,6 +230,43 @@ foreach item [lrange $misplaced 0 9] {
 verdict "pin sides and layers" [expr {[llength $misplaced] == 0}] "[llength $misplaced] misplaced"
 verdict "supply pins" [expr {$supply_pins >= 2}] "$supply_pins on M9"
 
+# Result queue between the north result pins and the action array
+set array_x0 1e9
+set array_y0 1e9
+foreach inst $action_macros {
+    lassign [box_um [$inst getBBox]] x0 y0 x1 y1
+    set array_x0 [expr {min($array_x0, $x0)}]
+    set array_y0 [expr {min($array_y0, $y0)}]
+}
+set result_pins_x {}
+foreach bterm [$block getBTerms] {
+    if {[string match mx_result* [$bterm getName]]} {
+        lassign [box_um [$bterm getBBox]] x0 y0 x1 y1
+        lappend result_pins_x $x0
+    }
+}
+set queue_x 0.0
+set queue_y 0.0
+set queue_flops 0
+foreach inst [$block getInsts] {
+    if {[regexp {^u_action_queue[./]storage_q} [$inst getName]]} {
+        lassign [$inst getLocation] x y
+        set queue_x [expr {$queue_x + [dbu $x]}]
+        set queue_y [expr {$queue_y + [dbu $y]}]
+        incr queue_flops
+    }
+}
+if {$queue_flops > 0 && [llength $result_pins_x] > 0} {
+    set queue_x [expr {$queue_x / $queue_flops}]
+    set queue_y [expr {$queue_y / $queue_flops}]
+    set pins_west [tcl::mathfunc::min {*}$result_pins_x]
+    verdict "result queue placement" [expr {$queue_x >= $pins_west - 20.0 && $queue_x <= $array_x0 && $queue_y >= $array_y0}] \
+        [format "%d queue flops centred at %.1f %.1f um, result pins from %.1f um, array west edge %.1f um, south edge %.1f um" \
+            $queue_flops $queue_x $queue_y $pins_west $array_x0 $array_y0]
+} else {
+    verdict "result queue placement" 0 "$queue_flops queue flops, [llength $result_pins_x] result pins found"
+}
+
 # Scan chains
 proc clock_port {iterm} {
     set net [$iterm getNet]
