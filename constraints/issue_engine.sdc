@@ -51,39 +51,42 @@ set tester 4000
 
 # Hold at the ports against a zero budget. The routed ECO sets port_hold_margin
 # to repair port paths with room for a top's flat timing, and nothing else does.
+# In shift it applies to the scan ports alone, since that repair cannot see the
+# functional setup of the other ports.
 set port_hold [expr {[info exists ::port_hold_margin] ? -$::port_hold_margin : 0}]
+set port_hold_func [expr {$shift ? 0 : $port_hold}]
 
 # Datapath, east edge
 set dp_budget [expr {$shift ? $tester : 444}]
 set dp_inputs [get_ports {dp_done_valid dp_done_context*}]
 set dp_outputs [get_ports {dp_admit_* dp_match0_* dp_match1_* dp_action_* dp_retire_*}]
-set_input_delay {*}$core -min $port_hold $dp_inputs
+set_input_delay {*}$core -min $port_hold_func $dp_inputs
 set_input_delay {*}$core -max $dp_budget $dp_inputs
-set_output_delay {*}$core -min $port_hold $dp_outputs
+set_output_delay {*}$core -min $port_hold_func $dp_outputs
 set_output_delay {*}$core -max $dp_budget $dp_outputs
 
 # Memory crossbar, north edge
 set mx_budget [expr {$shift ? $tester : 611}]
 set mx_inputs [get_ports {mx_result0_* mx_result1_* mx_frame_start}]
-set_input_delay {*}$core -min $port_hold $mx_inputs
+set_input_delay {*}$core -min $port_hold_func $mx_inputs
 set_input_delay {*}$core -max $mx_budget $mx_inputs
 
 # Packet distributor, west edge
 set pd_budget [expr {$shift ? $tester : 555}]
 set pd_inputs [get_ports {pd_admit_valid pd_admit_id*}]
 set pd_outputs [get_ports pd_admit_ready]
-set_input_delay {*}$core -min $port_hold $pd_inputs
+set_input_delay {*}$core -min $port_hold_func $pd_inputs
 set_input_delay {*}$core -max $pd_budget $pd_inputs
-set_output_delay {*}$core -min $port_hold $pd_outputs
+set_output_delay {*}$core -min $port_hold_func $pd_outputs
 set_output_delay {*}$core -max $pd_budget $pd_outputs
 
 # AHB-Lite, west edge
 set ahb_budget [expr {$shift ? $tester : 1500}]
 set ahb_inputs [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready ahb_hresetn}]
 set ahb_outputs [get_ports {ahb_hrdata* ahb_hreadyout ahb_hresp}]
-set_input_delay {*}$fabric -min $port_hold $ahb_inputs
+set_input_delay {*}$fabric -min $port_hold_func $ahb_inputs
 set_input_delay {*}$fabric -max $ahb_budget $ahb_inputs
-set_output_delay {*}$fabric -min $port_hold $ahb_outputs
+set_output_delay {*}$fabric -min $port_hold_func $ahb_outputs
 set_output_delay {*}$fabric -max $ahb_budget $ahb_outputs
 
 # Scan chains, south edge

@@ -2,11 +2,11 @@
 
 source [file join [file dirname [info script]] lib.tcl]
 
-# Repair port hold to 10 ps
-# The block is timed again flat at the top, where its port paths can read a
-# few ps less hold than here. The constraints tighten only the ports' minimum
+# Repair port hold to 6 ps more than elsewhere
+# The block is timed again flat at the top, where its port paths can read up
+# to 6 ps less hold than here. The constraints tighten only the ports' minimum
 # delays, and only in this stage.
-set ::port_hold_margin 10
+set ::port_hold_margin 6
 load_stage 6_detail_route 1
 set block [ord::get_db_block]
 
@@ -95,7 +95,9 @@ set_case_analysis 0 [get_ports scan_en]
 # Hold takes a margin of 3 ps, for the wires of the new buffers, which the
 # extraction read here does not hold.
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 3
+# Keep 30 ps of setup through the hold repair, because the crossbar inputs
+# have the least room and buffers on their port paths cost it.
+repair_timing -hold -hold_margin 3 -setup_margin 30
 
 # Repair shift hold
 # The functional constraints cut hold from scan_in and to scan_out. Those
