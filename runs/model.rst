@@ -279,3 +279,20 @@ per table (a second multiplies its states by about forty), scales the credits
 and the queue to 3 entries and lets the datapath finish any owed action in
 any cycle, with its completion in that cycle. The fault runs use one action
 per table and one fault of each kind.
+
+Run after the credit change
+---------------------------
+
+The RTL of commit ``6e15fed`` raised the credits to 131 and the queue to 128
+entries, with the queue three entries smaller than the credits. Both models
+were run again on 2026-12-20 (``make model``), unchanged, and every run
+ended as expected: the message model passed its three settings (684,097,
+5,746,153 and 244,884 states) and the pipeline model its two (147,896 and
+330,906 states), in 29, 79, 7, 9 and 28 s.
+
+The pipeline model's credit rule is simpler than the RTL's. It picks with
+two free credits and no lagging count, and its queue is as deep as its
+credits, so it does not check the RTL's bound of 127 queued results. That
+bound is proved on the RTL itself (``make formal``), and the bench drives
+the queue to the most that the engine's own results can fill
+(``test=latency``, ``FIGURE queue_peak``).
