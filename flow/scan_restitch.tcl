@@ -29,27 +29,48 @@ proc scan_loads {net} {
     return $found
 }
 
-# Find the load on a flop's QN net that leads to a scan output port
-proc scan_out_load {net port} {
-    foreach bterm [$net getBTerms] {
-        if {[$bterm getName] eq $port} {
-            return $bterm
+# Find where a scan output's own path begins: walk back from the port
+# through buffers whose output feeds nothing else. A repair buffer can serve
+# the tail's functional loads and the port together, and moving it would
+# move those loads too, so the path is cut below any shared net.
+proc scan_out_input {block port} {
+    set bterm [$block findBTerm $port]
+    set input $bterm
+    set net [$bterm getNet]
+    for {set step 0} {$step < 32} {incr step} {
+        set driver NULL
+        set loads [llength [$net getBTerms]]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            } else {
+                incr loads
+            }
         }
+        if {$driver eq "NULL" || $loads != 1 || ![regexp {^BUF} [[$driver getMaster] getName]]} {
+            return [list $input $net $driver]
+        }
+        set input [$driver findITerm A]
+        set net [$input getNet]
     }
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            continue
+    error "scan_restitch: $port has no end to its buffer path"
+}
+
+# Follow a net back through buffers to the flop that drives it
+proc source_flop {net} {
+    for {set step 0} {$step < 32} {incr step} {
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
         }
-        set inst [$iterm getInst]
-        if {![regexp {^BUF} [[$inst getMaster] getName]]} {
-            continue
+        if {$driver eq "NULL" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
+            return $driver
         }
-        set output [[$inst findITerm Y] getNet]
-        if {$output ne "NULL" && [scan_out_load $output $port] ne ""} {
-            return $iterm
-        }
+        set net [[$driver findITerm A] getNet]
     }
-    return ""
+    return NULL
 }
 
 # Read a chain from its scan input port, link by link
@@ -149,8 +170,8 @@ for {set index 0} {$index < $chain_count} {incr index} {
     lassign [read_chain $block $index] head_net chain
     set tail [lindex $chain end]
     set port "scan_out\[$index\]"
-    set out_load [scan_out_load [[$tail findITerm QN] getNet] $port]
-    if {$out_load eq ""} {
+    lassign [scan_out_input $block $port] out_load out_net out_driver
+    if {[source_flop $out_net] ne $tail} {
         error "scan_restitch: $port is not reached from the tail [$tail getName]"
     }
 
