@@ -211,7 +211,9 @@ by their record in ``runs/``.
      - No change to the design. ``STATUS.idle`` and the action path gate
        already take the queue, the input and the store stages. The
        specification states the delay after the drain.
-     - ``test=core_reset``
+     - Specification text. ``test=core_reset`` resets the engine in
+       mid-traffic, but no run builds the case of 65 stale results still
+       queued when the drain ends.
    * - DR-21
      - With the queue full of marked entries a requested result can be
        dropped, so its table never completes and its credit is lost, and a
@@ -228,12 +230,12 @@ by their record in ``runs/``.
      - ``make credit_sweep``
 
 Every bench run named above passes on the RTL and on the synthesized and
-routed netlists of layouts F, H6 and H7 (sign-off's ``bench`` and ``gatesim``), and
-``scripts/xcheck.sh`` passes on the RTL and on that routed netlist. The
-tap rule of DR-8 passes in sign-off's ``placement`` check and in the early
-run in CI. The worst paths that DR-9 asks for are in ``runs/synth.rst``,
-``runs/place.rst`` and ``runs/layout2.rst``. The protocol models added six
-scenarios of their own, which run in ``test=latency``, ``test=core_reset``
-and ``test=stray`` (``runs/model.rst``). The checks of DR-12 to DR-14 ran
-on the RTL and on the synthesized and routed netlists of layouts H6 and H7
-in their whole sign-off runs (``runs/signoff_h.rst``, ``runs/signoff_h7.rst``).
+routed netlists of release 1.0 (layout J, sign-off's ``bench`` and
+``gatesim``, ``runs/release.rst``), as it did on those of layouts F, H6 and
+H7, and ``scripts/xcheck.sh`` passes on the RTL and on that routed netlist.
+The tap rule of DR-8 passes in sign-off's ``placement`` check and in the
+early run in CI. The worst paths that DR-9 asks for are in
+``runs/synth.rst``, ``runs/place.rst`` and ``runs/layout2.rst``. The
+protocol models added six scenarios of their own, which run in
+``test=latency``, ``test=core_reset`` and ``test=stray``
+(``runs/model.rst``). ``make formal`` proves the queue bound of DR-17 in CI.

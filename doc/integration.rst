@@ -10,6 +10,46 @@ and the AHB-Lite fabric on its west edge. The ports, registers and rules are
 given in :doc:`interface`, and the floorplan and pin edges in
 :ref:`spec-floorplan`. The block has 32 packet contexts.
 
+Outline and pins
+----------------
+
+The die is 175.986 um east-west by 261.360 um north-south, a rectangle with
+its origin at the south-west corner. The rows fill the core, which is set
+in by 2.16 um on every side. Every signal pin sits on the die edge, 84 nm
+or less deep, on the layers below. The abstract blocks M1 to M9 over the
+whole block except a 0.1 um gap round each pin shape, so the chip's router
+reaches the pins from outside and routes nothing over the block. The block
+needs no halo, since nothing of it lies outside the die. A neighbour that
+abuts an edge with pins must keep the pin layers' spacing from them, or meet
+them as their connection.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 16 60
+
+   * - Edge
+     - Pins
+     - Layers
+     - Ports
+   * - East
+     - 710
+     - M4, M6
+     - ``dp_action_*`` (524), ``dp_match0_*`` and ``dp_match1_*`` (68
+       each), ``dp_admit_*`` (22), ``dp_retire_*`` (22), ``dp_done_*`` (6)
+   * - North
+     - 31
+     - M5, M7
+     - ``mx_result0_*`` and ``mx_result1_*`` (15 each), ``mx_frame_start``
+   * - West
+     - 110
+     - M4, M6
+     - ``ahb_*`` (91), ``pd_*`` (18), ``fabric_clk``
+   * - South
+     - 19
+     - M5, M7
+     - ``core_clk``, ``core_rst_n``, ``scan_en``, ``scan_in[7:0]``,
+       ``scan_out[7:0]``
+
 Clocks
 ------
 
@@ -33,6 +73,53 @@ Clocks
        Asynchronous to ``core_clk``.
 
 In scan shift both clocks run at 10 ns (100 MHz) with ``scan_en`` at 1.
+
+The block's clock trees start at its clock pins. Their insertion delay, from
+the pin to the registers' clock pins, is given below from the timing models
+of the release build (their shortest and longest clock tree paths). Balance
+the chip's tree to the middle of each range, since the port budgets count
+from the mean register arrival. The SRAMs' clock pins hang on the register
+tree's leaf level and read up to 456 ps at SS.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Clock
+     - Corner
+     - Shortest (ps)
+     - Longest (ps)
+     - Middle (ps)
+   * - ``core_clk``
+     - SS
+     - 302.2
+     - 420.8
+     - 361.5
+   * - ``core_clk``
+     - TT
+     - 227.4
+     - 318.6
+     - 273.0
+   * - ``core_clk``
+     - FF
+     - 184.8
+     - 261.5
+     - 223.2
+   * - ``fabric_clk``
+     - SS
+     - 115.1
+     - 127.7
+     - 121.4
+   * - ``fabric_clk``
+     - TT
+     - 84.1
+     - 93.6
+     - 88.9
+   * - ``fabric_clk``
+     - FF
+     - 66.9
+     - 74.8
+     - 70.8
 
 Resets
 ------
@@ -63,8 +150,10 @@ The block relies on the latency limits and orderings in :doc:`interface`
 *Completion and pending writes*). In short:
 
 * The crossbar returns exactly one result for each match request, within
-  100 cycles. It pulses ``mx_frame_start`` once per frame, four cycles ahead
-  of the frame's first request at ``dp_match{0,1}_*``.
+  100 cycles and in any order. The block keeps one match a cycle at every
+  latency up to that bound, with its 131 credits and 128-entry result
+  queue. It pulses ``mx_frame_start`` once per frame, four cycles ahead of
+  the frame's first request at ``dp_match{0,1}_*``.
 * The datapath returns exactly one completion for each action word, within
   100 cycles. When a match request and an action word of one context leave
   in the same cycle, it builds the key from the header vector as it was
@@ -102,8 +191,13 @@ the clock edge to the block's pin, and for an output from the pin to the
 capture at the neighbour, setup included. Both are counted from the mean
 clock arrival at the block's port registers. When you build the chip's clock
 tree, either balance the neighbours' registers to that arrival or take the
-difference out of the budget. The minimum delay outside is 0, so the block
-needs no hold margin from the chip at its ports.
+difference out of the budget. The minimum delay outside is 0. The block's
+port paths were repaired with 6 ps more hold than that, so that a chip whose
+flat timing reads port hold a few ps worse than the block alone still
+meets it. The timing models count their clock-to-output and setup figures
+from the clock pin, so subtract the middle insertion delay above before
+comparing them with these budgets. ``make check-handoff`` does this for
+every port at SS.
 
 .. list-table::
    :header-rows: 1
@@ -171,11 +265,22 @@ file below is named relative to that folder.
      - ``issue_engine.sdc``
      - The block's clocks, port budgets and modes.
 
-The kit set-up (``make kit``) goes with the views. Run it in the chip's flow
-too, so that the chip builds its macro lists without the withdrawn
-``fakeram7_256x256``. The macro views have
-typical Liberty only, so the macro timing in the SS and FF models is an
-estimate.
+The kit set-up (``make kit``) goes with the views as ``kit.sh``. Run it in
+the chip's flow too, so that the chip builds its macro lists without the
+withdrawn ``fakeram7_256x256``. ``make check-handoff`` checks the views and
+``make test-check-handoff`` shows each of its checks failing on a spoiled
+copy (``runs/release.rst``).
+
+Each timing model was written in a session of its own corner, from the
+constraints without input drivers, so that the clock pin's driver is not
+counted into every arc. The models leave these out:
+
+* The SRAMs have typical Liberty only, so every arc through a macro is an
+  estimate at SS and FF.
+* The models hold only the functional mode. Time scan shift from the
+  netlist, the SPEF and ``issue_engine.sdc`` in the mode ``shift``.
+* They carry no noise, no power and no internal paths between registers,
+  which the block's own sign-off covers.
 
 Power and IR drop
 -----------------
@@ -193,10 +298,13 @@ Scan
 ----
 
 The block has eight scan chains on ``scan_in[7:0]`` and ``scan_out[7:0]``
-with ``scan_en``. Chains 0 to 6 hold the ``core_clk`` flops, about 1,900
-each, and chain 7 holds only the 109 ``fabric_clk`` flops. Shift runs at
-100 MHz on both clocks, so one load takes about 19 us. Every clock gate
-is open while ``scan_en`` is 1. Hold ``scan_en`` at 0 in functional mode.
+with ``scan_en``, all on the south edge. Chains 0 to 6 hold the
+``core_clk`` flops, 2,101 or 2,102 each, and chain 7 holds only the 109
+``fabric_clk`` flops. Shift runs at 100 MHz on both clocks, so one load
+takes 2,102 cycles, about 21 us. The tester's budget on every port in shift
+is 4 ns of the 10 ns period, and the block's scan ports were repaired for
+6 ps more hold than a minimum delay of 0. Every clock gate is open while
+``scan_en`` is 1. Hold ``scan_en`` at 0 in functional mode.
 
 What the block does not do
 --------------------------

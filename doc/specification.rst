@@ -505,8 +505,8 @@ Timing exceptions
 
 The constraints hold ten exceptions, all for asynchronous inputs, the
 handshake between the clocks and the scan ports outside shift. The table
-gives the endpoints that each one covers on the routed netlist, as
-``scripts/exception_report.py`` counts them. Their sum over both modes,
+gives the endpoints that each one covers on the routed netlist of release
+1.0 (layout J), as ``scripts/exception_report.py`` counts them. Their sum over both modes,
 8,088, is sign-off's count of excepted endpoints.
 
 .. list-table::

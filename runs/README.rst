@@ -158,6 +158,47 @@ area, with the core at 44,125 um2 since the outline was frozen.
      - pass
      - 10,970
 
+   * - Layout J1, ``layout_j.rst``
+     - 6e15fed
+     - routed, partial sign-off (layout checks and slack)
+     - +54.5 (flow)
+     - 0
+     - +4.3 (flow)
+     - 0.05%
+     - 0 router
+     - 11,964
+   * - Layout J2, ``layout_j.rst``
+     - a1d4edd
+     - routed, flow timing
+     - +12.9 (flow)
+     - 0
+     - +10.7 (flow)
+     - 0.06%
+     - 0 router
+     - 11,618
+   * - Layout J3, ``layout_j.rst``
+     - 7c31746
+     - routed, flow timing
+     - +42.8 (flow)
+     - 0
+     - +10.7 (flow)
+     - 0.06%
+     - 0 router
+     - 11,613
+   * - Layout J, ``release.rst``
+     - 7c31746
+     - clean checkout to GDS, whole sign-off, release run, hand-off views
+     - RELEASE_SETUP
+     - 0
+     - RELEASE_HOLD
+     - 0.06%
+     - pass
+     - 11,613
+
+From layout J on, the overflow column gives the area of the gcells that the
+global router's congestion report lists after its last repair, as a share of
+the die. Layout H7, rebuilt, reads 0.42% by that count.
+
 The sign-off figures of layout C come from the run recorded as the probe in
 ``place.rst``, which left out the function group. Layout C was made from the
 RTL before the idle gating change, so it was not carried on.
