@@ -1,6 +1,9 @@
 Hand-off views of the issue engine
 ==================================
 
+The views of release 1.0, from its release build, and their checks are in
+``release.rst``. This page keeps the earlier builds of the views.
+
 ``make handoff`` writes the views that chip integration takes from the routed
 block into ``build/handoff``, and then runs ``scripts/check_handoff.py`` on
 them. The run recorded here used the routed layout in ``build/layout``, whose
