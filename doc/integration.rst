@@ -79,7 +79,7 @@ the pin to the registers' clock pins, is given below from the timing models
 of the release build (their shortest and longest clock tree paths). Balance
 the chip's tree to the middle of each range, since the port budgets count
 from the mean register arrival. The SRAMs' clock pins hang on the register
-tree's leaf level and read up to 456 ps at SS.
+tree's leaf level and read up to 458 ps at SS.
 
 .. list-table::
    :header-rows: 1
@@ -92,34 +92,34 @@ tree's leaf level and read up to 456 ps at SS.
      - Middle (ps)
    * - ``core_clk``
      - SS
-     - 302.2
-     - 420.8
-     - 361.5
+     - 301.1
+     - 421.8
+     - 361.4
    * - ``core_clk``
      - TT
-     - 227.4
-     - 318.6
-     - 273.0
+     - 226.3
+     - 316.5
+     - 271.4
    * - ``core_clk``
      - FF
-     - 184.8
-     - 261.5
-     - 223.2
+     - 183.7
+     - 259.4
+     - 221.5
    * - ``fabric_clk``
      - SS
      - 115.1
-     - 127.7
+     - 127.8
      - 121.4
    * - ``fabric_clk``
      - TT
-     - 84.1
-     - 93.6
-     - 88.9
+     - 84.2
+     - 93.8
+     - 89.0
    * - ``fabric_clk``
      - FF
      - 66.9
-     - 74.8
-     - 70.8
+     - 75.0
+     - 70.9
 
 Resets
 ------
@@ -285,14 +285,24 @@ counted into every arc. The models leave these out:
 Power and IR drop
 -----------------
 
-The block's supply pins are on M9. Its static drop is at most 2.5% per rail
-(15.75 mV at 0.63 V), measured from feed points on M9 at the 50 um bump grid.
-The chip's own drop, from the bumps to the block's M9 pins, adds to it. A
-chip that adds its own drop must therefore share its budget between the
-levels and leave 2.5% of each rail to the block. The IR analysis counts
-3 mW for each of the ten macros, 48 mA per rail, most of it under the action
-array in the north-east corner. With the standard cells at full load the
-block draws about 77 mA per rail (estimate, see :ref:`spec-ir`).
+The supply pins ``VDD`` and ``VSS`` are 17 straps each on M9, 1.6 um wide,
+running north-south over the whole block. The block's grid joins M9 down
+to the rails through M8 to M1. Feed the straps from the chip's bumps: the
+block's analysis takes one bump of each rail in every 50 um square, the
+``VSS`` bumps offset by 25 um in both directions from the ``VDD`` bumps, and
+six feed points on the two straps under each bump (the list is
+``signoff/power_sources.toml``). A chip that feeds the straps more sparsely
+sees more drop inside the block.
+
+In the release build the block draws 58.8 mW at SS on the bench's
+full-load workload, with 3 mW counted for each of the ten macros as if read
+every cycle. Its static drop is 1.77% (11.1 mV, at the lower descriptor
+SRAM) on ``VSS`` and 0.70% (4.4 mV) on ``VDD``, against the block's limit of
+2.5% per rail (15.75 mV at 0.63 V). The drops
+of the levels add, so the chip's own drop from its bumps to these straps
+must fit in the rest of the chip's budget, and the block's share is the
+figure above. The power and IR figures rest on the macros' stated 3 mW and
+their typical-only views, so they are estimates.
 
 Scan
 ----

@@ -185,15 +185,24 @@ area, with the core at 44,125 um2 since the outline was frozen.
      - 0.06%
      - 0 router
      - 11,613
-   * - Layout J, ``release.rst``
-     - 7c31746
-     - clean checkout to GDS, whole sign-off, release run, hand-off views
-     - RELEASE_SETUP
+   * - Layout J4, ``layout_j.rst``
+     - 3909c37
+     - routed, flow timing, sign-off equiv
+     - +43.4 (flow)
      - 0
-     - RELEASE_HOLD
-     - 0.06%
+     - +11.0 (flow)
+     - 0.05%
+     - 0 router
+     - 11,599
+   * - Layout J, ``release.rst``
+     - 3909c37 (41e2c34)
+     - clean checkout to GDS, whole sign-off (PASS), project scripts, release run, hand-off views
+     - +65.4
+     - 0
+     - +11.0
+     - 0.05%
      - pass
-     - 11,613
+     - 11,599
 
 From layout J on, the overflow column gives the area of the gcells that the
 global router's congestion report lists after its last repair, as a share of

@@ -316,8 +316,10 @@ the functional hold repair, and reads +42.8 ps.
 Not checked
 -----------
 
-The partial sign-off of J1 did not finish its clocks check. J2 and J3 had no
-sign-off run of their own: the release build repeats J3's flow from a clean
-checkout and is the one signed off (``runs/release.rst``). The saving from
-the leaf order rests on the flow's own hold repair. The skew and growth
-figures come from the project's scripts, not from sign-off.
+The partial sign-off of J1 did not finish its clocks check, and J2 had no
+sign-off run. J3's only sign-off run is the failed first release build,
+whose timing audits were stopped. J4 had sign-off's ``equiv`` and ``rtl``
+alone, and the release build, the same database, had the whole run
+(``release.rst``). The saving from the leaf order rests on the flow's own
+hold repair. The skew and growth figures come from the project's scripts,
+not from sign-off.
