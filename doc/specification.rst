@@ -1110,5 +1110,6 @@ the macros alone no more than 0.33 ohm. Eight of the macros, 38 mA, sit in
 the north-east array, so the M9 feed points over the array carry most of
 it. The layout adds the clock tree and the hold buffers to the cells'
 share. Every figure in this section is an estimate, because the macro power
-rests on the fakeram views, and the IR drop has not yet been analyzed on
-the layout.
+rests on the fakeram views. On the layout of release 1.0 sign-off measured
+58.8 mW at full load and a static drop of 1.77% on ``VSS`` and 0.70% on
+``VDD`` (``runs/release.rst``).
