@@ -756,9 +756,9 @@ macros, and 22,238 um2 of cell and macro area by the Liberty views.
        input 6, error 1
      - 6,511
    * - ``action_queue``
-     - queue 32 x 15, inputs 2 x 129, head register 34, pointers and count
-       16, credits 7
-     - 795
+     - queue 128 x 15, inputs 2 x 129, head register 34, pointers and count
+       22, credits 9
+     - 2,243
    * - ``action_store``
      - channel register 512 + 13, output register 512 + 12, read stage 14,
        completion registers 32 + 64 + 6 x 64 + 1, gate enable 1
@@ -776,7 +776,7 @@ macros, and 22,238 um2 of cell and macro area by the Liberty views.
      - 2
    * - Total
      -
-     - 13,372
+     - 14,820
 
 The staging register stores seven words, because word 7 of a row always
 arrives with the write that commits it.
