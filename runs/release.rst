@@ -28,11 +28,15 @@ Commands and times
        check with its own message
    * - ``signoff run signoff/issue_engine.toml --release --out build/signoff/release``
        on the same build, with the recorded ``runs/signoff.csv`` committed
-     - RELEASE_TIME
-     - RELEASE_VERDICT
+     - 74 min
+     - SIGNOFF PASS, 30 passed (the 29 of the first run and ``record``,
+       30 of 30 figures within 2%); not applicable: frozen, antenna,
+       levels, faults
 
-The release run's ``record`` check compares its figures with
-``runs/signoff.csv`` as the first run wrote it. The layout of this build is
+The release run's ``record`` check compared its figures with
+``runs/signoff.csv`` as the first run wrote it, and all 30 lay within 2%.
+The release run gave the same setup (+65.4 ps), hold (+11.0 ps), port skew
+(42.3 ps), IR drop (1.77%) and power (58.8 mW) as the first. The layout of this build is
 the same, byte for byte, as that of the trial layout J4 (``layout_j.rst``).
 
 Sign-off
