@@ -718,6 +718,216 @@ channel or strip row whose taps stand more than 25 um apart. In the frozen
 floorplan it adds none, and the widest gap in the channel and strip rows is
 12.9 um.
 
+.. _spec-spares:
+
+Spare cells
+-----------
+
+The engine is placed 48 times, and a fix found after tape-out is made in the
+metal layers alone, on spare cells that the base layers already hold. From
+release 1.1 the layout places groups of spare cells. The RTL and the
+synthesized netlist do not change: the spares come in with the layout, in the
+spare stage between detailed placement and the clock tree
+(``flow/spares.tcl``, with the plan's numbers in ``flow/spare_plan.tcl``).
+
+One group
+~~~~~~~~~
+
+A fix to this logic most often adds a term to an enable, a select or a
+flag, inverts or delays a condition, adds a state bit, or stops a clock. The
+synthesized netlist is 94% RVT, so every spare is RVT, and each kind is at
+the drive of the cells that synthesis chose around it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 8 72
+
+   * - Cell
+     - Count
+     - Why
+   * - ``SDFHx1``
+     - 2
+     - A state bit or a register stage, as scan flops like every other
+       flop, so that a fix keeps the netlist's only flop type.
+   * - ``ICGx1``
+     - 1
+     - The synthesis clock gate, for a fix that must stop a register's
+       clock or give a spare flop a gated clock of its own.
+   * - ``NAND2x1``
+     - 2
+     - Adding or removing a term of an enable or a condition.
+   * - ``NOR2x1``
+     - 2
+     - The same, in the other polarity.
+   * - ``AOI22x1``
+     - 1
+     - A 2:1 select or an AND-OR term in one cell; with one input tied
+       high it is an AOI21.
+   * - ``OAI22x1``
+     - 1
+     - The OR-AND twin, for a gated OR of two terms.
+   * - ``XOR2x2``
+     - 1
+     - A parity, a compare or a polarity change; the size synthesis uses.
+   * - ``INVx1``
+     - 2
+     - Polarity.
+   * - ``INVx4``
+     - 1
+     - Polarity on a net with several loads.
+   * - ``BUFx2``
+     - 1
+     - A delay or an isolation of a load.
+   * - ``BUFx4``
+     - 1
+     - A stronger buffer for a longer fix wire.
+   * - ``TIEHIx1``
+     - 1
+     - A constant 1 for a fix, its output open.
+   * - ``TIELOx1``
+     - 1
+     - The group's tie: it drives every input of the group's spares.
+
+A group is 17 cells and 2.23 um2.
+
+Groups and places
+~~~~~~~~~~~~~~~~~
+
+Logic is counted by registers, since every register keeps its unit's name
+in the layout and the gates do not. Each unit gets one group for every 300
+of its registers outside the fences, weighted by the chance of a fix there,
+and at least one; each fence gets one group on the same rule. The groups of
+a unit or fence are placed where its registers cluster (k-medians under the
+Manhattan distance, each centre moved onto its nearest register so that no
+group lands on a macro). Then, as long as some register lies more than
+35 um (Manhattan) from every group, a group is added at the farthest such
+register, for its unit or inside its fence. 35 um of M2 to M7 adds a few
+femtofarads and a few picoseconds to a fix's net.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 14 12 12 22
+
+   * - Unit
+     - Registers
+     - Weight
+     - Planned
+     - Why the weight
+   * - Scoreboard and pickers (``u_scoreboard``)
+     - 6,511
+     - 1
+     - 22
+     - eligibility, age and grant logic, the likeliest place of a fix
+   * - Context manager (``u_ctx_manager``)
+     - 1,159
+     - 1
+     - 4
+     - admission, retirement and frame control
+   * - Slot table (``u_slot_table``)
+     - 458
+     - 1
+     - 2
+     - program decode and the slot valid bits
+   * - Program loader (``u_prog_loader``)
+     - 349
+     - 1
+     - 1
+     - the program port's state machine and its crossing
+   * - AHB slave (``u_ahb_slave``)
+     - 109
+     - 1
+     - 1
+     - bus protocol and its crossing
+   * - Result queue (``u_action_queue``)
+     - 2,243
+     - 0.5
+     - 4
+     - mostly stored results; its pointers, credits and head logic
+   * - Action store outside the fences (``u_action_store``)
+     - 509
+     - 0.5
+     - 1
+     - address and read control of the banks
+   * - Descriptor store (``u_desc_store``)
+     - 2,444
+     - 0.25
+     - 2
+     - mostly descriptor copies read by address
+   * - Fence ``action_channel_0`` (bank muxes of slices 0 and 1)
+     - 256
+     - 0.5
+     - 1
+     - bank mux and output word
+   * - Fence ``action_channel_1`` (bank muxes of slices 2 and 3)
+     - 256
+     - 0.5
+     - 1
+     - bank mux and output word
+   * - Fence ``action_strip`` (output registers)
+     - 524
+     - 0.5
+     - 1
+     - output fences and their inverters
+
+That plans 40 groups. The fences are 172.6 um tall and the result queue
+spans the north-west corner, so the 35 um reach adds groups there: on the
+layout of release 1.1 it added 9 (six in the fences and three for the
+queue), for 49 groups, 833 cells and 109.3 um2, about 1% of the standard-cell
+area (``runs/spares.rst`` has the figures of that build). The reset
+synchronizer's two registers take no group of their own; the reach covers
+them. A group inside a fence belongs to the fence's group of cells, so that
+legalization keeps it inside.
+
+Ties, clocks and scan
+~~~~~~~~~~~~~~~~~~~~~
+
+Every input of every spare, clock pins too, is tied to its group's one
+``TIELOx1``, and every spare output is left open, with no net. No input
+floats, and a tied input draws no crowbar current. The tie net
+(``spare_<unit>_<nn>_tie_lo``) is local to the group.
+
+The spare flops' ``CLK`` is tied low, not hung on a leaf of the tree. A fix
+that needs a flop needs it on the clock of the logic it mends, a gated leaf
+that depends on the fix; a tied clock adds no load, skew or power to the
+tree, and the nearest leaf of the right gate is reached in metal. The spare
+clock gate's ``CLK``, ``ENA`` and ``SE`` are tied low for the same reason.
+The spare flops' ``SE`` and ``SI`` are tied low and they are in no chain: a
+spare on a tied clock cannot shift, and chain lengths stay those of the
+netlist. A flop that a fix puts to use is therefore not scanned; the fix
+must say so.
+
+The tree builder and the repairs do not touch the spares: every spare but
+the flops, and every tie net, is set dont-touch, and every spare is fixed
+in place once legalized, before the tree is built. The flops are left free
+of dont-touch because the tree builder refuses a dont-touch flop; fixed in
+place, with a tied clock and no load, they are neither moved nor resized.
+
+Names
+~~~~~
+
+Every cell of every group, its tie cells too, is named
+``spare_<unit>_<nn>_<kind>_<i>`` (for instance ``spare_scoreboard_07_nand2_1``;
+the tie is ``spare_scoreboard_07_tielo``), so ``get_cells spare_*`` finds
+them all and nothing else. ``make spare-map`` reports the groups by unit and
+place, and fails if a spare input floats or a spare output drives a net, if
+a unit with more than eight registers or a fence has no group, or if a
+register lies more than 35 um from every group.
+
+What a metal-only change may touch
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A metal-only change may add, cut and move signal wires on M2 to M7 and
+vias V1 to V6, including the vias onto a spare's M1 pins, and must redo the
+metal fill on the layers it changes. It may connect a spare flop's ``CLK``
+to a leaf net of the tree, which changes that leaf's load and must be timed
+again.
+
+It may not touch any base layer (active, fins, gates, the middle-of-line
+contacts and V0), any cell or its M1, the M1 and M2 rails, the supply
+straps on M5 to M9, the signal pins on M4 to M7 at the edges, or anything on
+M8 and M9. It moves no cell, adds none and resizes none: the integrator's
+abstract, pins and timing views stay valid apart from the changed paths.
+
 .. _spec-sizes:
 
 Sizes and margins
