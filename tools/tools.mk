@@ -44,7 +44,8 @@ bash $(EQUIV_SCRIPT) $(1) $(2) $(3) $(4) $(5)
 endef
 
 # Place and route, and the open tools beside it
-PNR := laypnr -threads $(THREADS) -no_splash -exit
+# Layout stages run at the layout's own count (LAYOUT_THREADS, from flow/settings.tcl)
+PNR := laypnr -threads $(LAYOUT_THREADS) -no_splash -exit
 OPENROAD := openroad -threads $(THREADS) -no_splash -exit
 STA := sta -threads $(THREADS) -no_splash -exit
 
