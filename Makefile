@@ -21,6 +21,15 @@ EQUIV_DIR := $(SYNTH_DIR)/equiv
 EARLY_DIR := build/signoff/early
 STAMP ?= build/stamp
 
+# The layout's thread count, in one place: flow/settings.tcl. Layout results repeat
+# exactly only at one count, so the layout stages run at this count and their stamps
+# hold it, whatever THREADS a bench, views or sign-off run is given. A layout at
+# another count is asked for by editing that setting, which redoes every stage.
+LAYOUT_THREADS := $(shell sed -n 's/^set thread_count \([0-9][0-9]*\).*/\1/p' flow/settings.tcl)
+ifeq ($(LAYOUT_THREADS),)
+$(error flow/settings.tcl sets no thread_count)
+endif
+
 include tools/tools.mk
 
 # Sources from the design description

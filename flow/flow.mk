@@ -22,16 +22,16 @@ GLOBAL_PLACE_SCRIPTS := flow/global_place.tcl flow/scan_stitch.tcl flow/scan_pro
 CLOCK_TREE_SCRIPTS := flow/clock_tree.tcl flow/scan_restitch.tcl flow/scan_procs.tcl
 
 $(STAMP)/layout_floorplan.sha: $(SYNTH_NETLIST) $(KIT_DIR)/kit.mk FORCE
-	$(call content_stamp,$(SYNTH_NETLIST) $(LAYOUT_COMMON) $(FLOORPLAN_SCRIPTS),$(THREADS))
+	$(call content_stamp,$(SYNTH_NETLIST) $(LAYOUT_COMMON) $(FLOORPLAN_SCRIPTS),$(LAYOUT_THREADS))
 
 $(STAMP)/layout_global_place.sha: FORCE
-	$(call content_stamp,$(GLOBAL_PLACE_SCRIPTS),$(THREADS))
+	$(call content_stamp,$(GLOBAL_PLACE_SCRIPTS),$(LAYOUT_THREADS))
 
 $(STAMP)/layout_clock_tree.sha: FORCE
-	$(call content_stamp,$(CLOCK_TREE_SCRIPTS),$(THREADS))
+	$(call content_stamp,$(CLOCK_TREE_SCRIPTS),$(LAYOUT_THREADS))
 
 $(STAMP)/layout_%.sha: FORCE
-	$(call content_stamp,flow/$*.tcl,$(THREADS))
+	$(call content_stamp,flow/$*.tcl,$(LAYOUT_THREADS))
 
 # Stages, each from the database of the one before
 $(LAYOUT_DIR)/1_floorplan.odb: $(STAMP)/layout_floorplan.sha
