@@ -151,6 +151,7 @@ signoff-scripts:
 # Simulation, layout and protocol models
 include $(wildcard tb/tb.mk flow/flow.mk model/model.mk)
 include flow/handoff.mk
+include flow/release_1_0.mk
 
 # Whole sign-off: layout to GDS, the sign-off command on every check, then the project's scripts
 .PHONY: signoff
