@@ -2,7 +2,7 @@
 
 source [file join [file dirname [info script]] lib.tcl]
 
-load_stage 3_detail_place
+load_stage 3_spares
 set block [ord::get_db_block]
 
 proc net_driver {net} {

@@ -57,7 +57,7 @@ set swapped 0
 foreach inst [$block getInsts] {
     set group [$inst getGroup]
     set master_name [[$inst getMaster] getName]
-    if {![regexp {^ICGx[0-9]+_ASAP7_75t_R$} $master_name]} {
+    if {![regexp {^ICGx[0-9]+_ASAP7_75t_R$} $master_name] || [string match spare_* [$inst getName]]} {
         continue
     }
     if {($group ne "NULL" && [$group getName] eq "action_strip") || [$inst getName] eq "u_action_store.u_action_gate.u_icg"} {

@@ -13,12 +13,13 @@ define layout_stage
 @echo "layout: $(1)"
 @$(LAYOUT_ENV) $(PNR) -log $(LAYOUT_DIR)/$(1).log flow/$(2).tcl >/dev/null 2>&1 \
     || { grep -E 'FAIL|rror' $(LAYOUT_DIR)/$(1).log | tail -20; echo "layout: $(1) failed, see $(LAYOUT_DIR)/$(1).log"; exit 1; }
-@grep -E '^(floorplan|scan_swap|scan_stitch|place_checks|clock_tree|tap_cells|power_grid|[0-9]_[a-z_]+):' $(LAYOUT_DIR)/$(1).log | tail -12 || true
+@grep -E '^(floorplan|spares|scan_swap|scan_stitch|place_checks|clock_tree|tap_cells|power_grid|[0-9]_[a-z_]+):' $(LAYOUT_DIR)/$(1).log | tail -12 || true
 endef
 
 # Stage inputs, by content
 FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/macro_place.tcl flow/pin_place.tcl flow/tap_cells.tcl flow/power_grid.tcl flow/scan_swap.tcl
 GLOBAL_PLACE_SCRIPTS := flow/global_place.tcl flow/scan_stitch.tcl flow/scan_procs.tcl flow/place_checks.tcl
+SPARE_SCRIPTS := flow/spares.tcl flow/spare_plan.tcl
 CLOCK_TREE_SCRIPTS := flow/clock_tree.tcl flow/scan_restitch.tcl flow/scan_procs.tcl
 
 $(STAMP)/layout_floorplan.sha: $(SYNTH_NETLIST) $(KIT_DIR)/kit.mk FORCE
@@ -26,6 +27,9 @@ $(STAMP)/layout_floorplan.sha: $(SYNTH_NETLIST) $(KIT_DIR)/kit.mk FORCE
 
 $(STAMP)/layout_global_place.sha: FORCE
 	$(call content_stamp,$(GLOBAL_PLACE_SCRIPTS),$(LAYOUT_THREADS))
+
+$(STAMP)/layout_spares.sha: FORCE
+	$(call content_stamp,$(SPARE_SCRIPTS),$(LAYOUT_THREADS))
 
 $(STAMP)/layout_clock_tree.sha: FORCE
 	$(call content_stamp,$(CLOCK_TREE_SCRIPTS),$(LAYOUT_THREADS))
@@ -43,7 +47,10 @@ $(LAYOUT_DIR)/2_global_place.odb: $(LAYOUT_DIR)/1_floorplan.odb $(STAMP)/layout_
 $(LAYOUT_DIR)/3_detail_place.odb: $(LAYOUT_DIR)/2_global_place.odb $(STAMP)/layout_detail_place.sha
 	$(call layout_stage,3_detail_place,detail_place)
 
-$(LAYOUT_DIR)/4_clock_tree.odb: $(LAYOUT_DIR)/3_detail_place.odb $(STAMP)/layout_clock_tree.sha
+$(LAYOUT_DIR)/3_spares.odb: $(LAYOUT_DIR)/3_detail_place.odb $(STAMP)/layout_spares.sha
+	$(call layout_stage,3_spares,spares)
+
+$(LAYOUT_DIR)/4_clock_tree.odb: $(LAYOUT_DIR)/3_spares.odb $(STAMP)/layout_clock_tree.sha
 	$(call layout_stage,4_clock_tree,clock_tree)
 
 $(LAYOUT_DIR)/5_global_route.odb: $(LAYOUT_DIR)/4_clock_tree.odb $(STAMP)/layout_global_route.sha
@@ -92,10 +99,11 @@ $(LAYOUT_DIR)/final.spef: $(LAYOUT_DIR)/final.def $(STAMP)/layout_extract.sha
 $(LAYOUT_DIR)/8_final.rpt: $(LAYOUT_DIR)/final.spef $(STAMP)/layout_final_report.sha
 	$(call layout_stage,8_final_report,final_report)
 
-.PHONY: floorplan place detail-place cts route eco gds layout
+.PHONY: floorplan place detail-place spares cts route eco gds layout
 floorplan: $(LAYOUT_DIR)/1_floorplan.odb
 place: $(LAYOUT_DIR)/2_global_place.odb
 detail-place: $(LAYOUT_DIR)/3_detail_place.odb
+spares: $(LAYOUT_DIR)/3_spares.odb
 cts: $(LAYOUT_DIR)/4_clock_tree.odb
 route: $(LAYOUT_DIR)/6_detail_route.odb
 eco: $(LAYOUT_DIR)/6_eco.odb
@@ -139,6 +147,7 @@ floorplan-picture: $(LAYOUT_PICTURE_DEF)
 # Views that the stages write beside their databases
 $(LAYOUT_DIR)/2_global_place.def: $(LAYOUT_DIR)/2_global_place.odb ;
 $(LAYOUT_DIR)/3_detail_place.def: $(LAYOUT_DIR)/3_detail_place.odb ;
+$(LAYOUT_DIR)/3_spares.def: $(LAYOUT_DIR)/3_spares.odb ;
 $(LAYOUT_DIR)/7_fill.def: $(LAYOUT_DIR)/7_fill.odb ;
 
 # Functional mode timing of one stage, LAYOUT_STAGE=3_detail_place for instance
@@ -159,3 +168,34 @@ $(LAYOUT_DIR)/2_global_place.v: $(LAYOUT_DIR)/2_global_place.odb flow/write_netl
 .PHONY: equiv-place
 equiv-place: $(LAYOUT_DIR)/2_global_place.v $(SYNTH_NETLIST)
 	@$(call run_equiv,$(TOP),$(SYNTH_DIR)/rtl.f,$(LAYOUT_DIR)/2_global_place.v,$(SYNTH_DIR)/stages,$(LAYOUT_DIR)/equiv)
+
+# Spare cell map: groups by unit and place, count and area; fails on a floating
+# spare input, a unit or fence without a group, or a register beyond the reach
+SPARE_MAP_DEF ?= $(LAYOUT_DIR)/final.def
+
+.PHONY: spare-map test-spare-map
+spare-map:
+	@test -f $(SPARE_MAP_DEF) || { echo "spare-map: no $(SPARE_MAP_DEF); lay the block out first"; exit 1; }
+	@python3 scripts/spare_map.py $(SPARE_MAP_DEF) --report $(LAYOUT_DIR)/spare_map.txt | \
+	    grep -vE '^spare_map: (spare_|group )'
+
+# The map passes the good test layout and fails each spoiled one with its own message
+SPARE_CASES := float driven unit fence far name
+
+test-spare-map:
+	@python3 scripts/spare_map.py tests/cases/spares_good.def --reach 35 >/dev/null \
+	    || { echo "test-spare-map: FAIL, the map failed the good layout"; exit 1; }
+	@echo "test-spare-map: the good layout passes"
+	@failed=0; \
+	for case in $(SPARE_CASES); do \
+	    log=$$(mktemp); \
+	    if python3 scripts/spare_map.py tests/cases/spares_$$case.def --reach 35 >$$log 2>&1; then \
+	        echo "test-spare-map: FAIL, the map passed spares_$$case.def"; failed=1; \
+	    elif grep -qE -f tests/cases/spares_$$case.expected $$log; then \
+	        echo "test-spare-map: spares_$$case.def failed the map, as it must: $$(grep -E -f tests/cases/spares_$$case.expected $$log | head -1)"; \
+	    else \
+	        echo "test-spare-map: FAIL, spares_$$case.def failed for another reason"; cat $$log; failed=1; \
+	    fi; \
+	    rm -f $$log; \
+	done; \
+	exit $$failed
