@@ -120,10 +120,17 @@ HANDOFF_CHECK_DEF ?= $(LAYOUT_DIR)/final.def
 handoff_check_text = python3 scripts/check_handoff.py $(1) --def $(HANDOFF_CHECK_DEF)
 handoff_check_gds = $(KLAYOUT) -b -r scripts/check_handoff_gds.py -rd folder=$(1) -rd platform=$(FLOW_HOME)/platforms/asap7
 
+# The timing models' port arcs against release 1.0's, read from its views into a
+# committed table (scripts/port_arcs.py write); doc/integration.rst states the tolerance
+PORT_ARC_REFERENCE := runs/release_1.0_port_arcs.csv
+PORT_ARC_TOLERANCE_PS := 25
+handoff_check_arcs = python3 scripts/port_arcs.py compare $(1) $(PORT_ARC_REFERENCE) --tolerance $(PORT_ARC_TOLERANCE_PS)
+
 define handoff_check
 @status=0; \
 $(call handoff_check_text,$(1)) || status=1; \
 $(call handoff_check_gds,$(1)) || status=1; \
+$(call handoff_check_arcs,$(1)) || status=1; \
 exit $$status
 endef
 
@@ -136,7 +143,7 @@ check-handoff:
 	$(call handoff_check,$(HANDOFF_DIR))
 
 # Show each check failing on a copy of the views with one fault, and on that fault
-HANDOFF_SPOILS ?= lef_edge lef_layer lef_size lef_covered gds_top gds_label lib_related lib_setup netlist_withdrawn netlist_nine
+HANDOFF_SPOILS ?= lef_edge lef_layer lef_size lef_covered gds_top gds_label lib_related lib_setup lib_arc_moved netlist_withdrawn netlist_nine
 HANDOFF_SPOILED := $(HANDOFF_WORK)/spoiled
 
 test-check-handoff: $(HANDOFF_DIR)/README.txt
@@ -147,6 +154,7 @@ test-check-handoff: $(HANDOFF_DIR)/README.txt
 	    python3 scripts/spoil_handoff.py $$fault $(HANDOFF_DIR) $$folder || { failed=1; continue; }; \
 	    case $$fault in \
 	        gds_*) check="$(call handoff_check_gds,$$folder)" ;; \
+	        lib_arc_*) check="$(call handoff_check_arcs,$$folder)" ;; \
 	        *) check="$(call handoff_check_text,$$folder)" ;; \
 	    esac; \
 	    if $$check >$$folder.log 2>&1; then \

@@ -59,6 +59,20 @@ def lib_setup(text):
     return text.replace(block, "timing()".join(arcs))
 
 
+def lib_arc_moved(text):
+    """Move mx_frame_start's hold arc at the fast corner 40 ps later, past the port-arc tolerance."""
+    block = re.search(r'(    pin\("mx_frame_start"\) \{\n.*?\n    \}\n)', text, re.S).group(1)
+    arcs = block.split("timing()")
+    for number, arc in enumerate(arcs):
+        if "timing_type : hold_rising" in arc:
+            arcs[number] = re.sub(r'values\(([^;]*)\);',
+                                  lambda found: "values(" + re.sub(r"-?\d+(?:\.\d+)?",
+                                                                    lambda value: f"{float(value.group(0)) + 40:g}",
+                                                                    found.group(1)) + ");",
+                                  arc, flags=re.S)
+    return text.replace(block, "timing()".join(arcs))
+
+
 def netlist_withdrawn(text):
     return replace_once(text, r"^ fakeram7_64x256 (\\u_desc_store\.g_copy\[1\])", r" fakeram7_256x256 \1", re.M)
 
@@ -117,6 +131,7 @@ CASES = {
     "gds_label": (f"{TOP}.gds", gds_label, r"the GDS has no label for 1 pins, first \['dp_action_valid'\]"),
     "lib_related": (f"{TOP}_SS.lib", lib_related, r"a hold_rising arc of mx_frame_start has no related pin"),
     "lib_setup": (f"{TOP}_SS.lib", lib_setup, r"mx_frame_start misses its 611 ps budget"),
+    "lib_arc_moved": (f"{TOP}_FF.lib", lib_arc_moved, r"arcs moved by more than .* \(FF hold_rising of mx_frame_start\)"),
     "netlist_withdrawn": (f"{TOP}.v", netlist_withdrawn, r"the netlist instantiates 1 fakeram7_256x256"),
     "netlist_nine": (f"{TOP}.v", netlist_nine, r"the netlist has 9 SRAMs, not 10"),
 }
