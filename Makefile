@@ -155,7 +155,7 @@ include flow/release_1_0.mk
 
 # Whole sign-off: layout to GDS, the sign-off command on every check, then the project's scripts
 .PHONY: signoff
-signoff: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/8_final.rpt
+signoff: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/8_final.rpt release-1.0
 	@mkdir -p build/signoff
 	@status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) 2>&1 | tee build/signoff/run.log || status=1; \

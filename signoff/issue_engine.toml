@@ -63,3 +63,11 @@ built = "build/layout/power_sources.toml"
 what = "unread_input"
 names = ["ahb_htrans[0]"]
 reason = "HTRANS bit 0 tells SEQ from NONSEQ and IDLE from BUSY; the slave treats SEQ as NONSEQ and BUSY as IDLE, so it reads bit 1 alone"
+
+# Pin compatibility with release 1.0: its final layout, rebuilt from its
+# commit by make release-1.0, is the start. Release 1.1 adds spare cells, so
+# only the ports, the pin shapes, their order on each edge and the outline
+# are held.
+[frozen]
+start = "build/release_1.0/build/layout/final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
