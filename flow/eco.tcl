@@ -52,7 +52,8 @@ foreach net [$block getNets] {
 # clock arrival of all registers, and the output registers in the strip sit
 # behind two RVT gates at the far end of the tree (64.6 ps after the mean
 # at SS in layout H6). The LVT cells have the same footprint and pins, so
-# placement and routing are unchanged.
+# placement and routing are unchanged. The spare clock gates in the strip stay
+# RVT, as the spare cell plan has them, and are dont-touch in any case.
 set swapped 0
 foreach inst [$block getInsts] {
     set group [$inst getGroup]

@@ -590,8 +590,13 @@ def main():
     open_gates = 0
     flops = 0
     gated = 0
+    spares = 0
     for leaf, (path, cell, pins, ports) in enumerate(netlist.leaves):
         if not FLOP.match(base_cell(cell)):
+            continue
+        # Spare flops have their clock tied low by the spare cell plan and are counted apart
+        if path.startswith("spare_"):
+            spares += 1
             continue
         flops += 1
         root, gates, fault = trace_clock(netlist, leaf)
@@ -626,6 +631,7 @@ def main():
     share = 100.0 * gated / flops
     print(f"FIGURE gated_flops_pct {share:.1f}")
     print(f"FIGURE flops {flops}")
+    print(f"FIGURE spare_flops {spares}")
     if faults:
         print(f"gated_flops: {len(faults)} flops have a clock that reaches no port")
     if share >= arguments.min_pct and not faults:

@@ -157,8 +157,13 @@ def main():
     print(f"FIGURE scan_plain_flops {len(plain_flops)}")
     # Check that every clock gate opens in shift
     closed = []
+    spare_gates = 0
     for leaf in range(len(netlist.leaves)):
         if not CLOCK_GATE.match(netlist.cell_of(leaf)):
+            continue
+        # Spare clock gates have every input tied low by the spare cell plan and gate no flop
+        if netlist.leaves[leaf][0].startswith("spare_"):
+            spare_gates += 1
             continue
         key = netlist.net(leaf, "SE")
         while key is not None:
@@ -170,6 +175,7 @@ def main():
         if not (driver and driver[0] == "port" and driver[1] == "scan_en"):
             closed.append(netlist.leaves[leaf][0])
     print(f"FIGURE scan_gates_off_scan_en {len(closed)}")
+    print(f"FIGURE scan_spare_gates {spare_gates}")
     if closed:
         print(f"scan_shift: {len(closed)} clock gates take their SE pin from elsewhere than scan_en,"
               f" for example {closed[0]}")
