@@ -176,20 +176,21 @@ SPARE_MAP_DEF ?= $(LAYOUT_DIR)/final.def
 .PHONY: spare-map test-spare-map
 spare-map:
 	@test -f $(SPARE_MAP_DEF) || { echo "spare-map: no $(SPARE_MAP_DEF); lay the block out first"; exit 1; }
-	@python3 scripts/spare_map.py $(SPARE_MAP_DEF) --report $(LAYOUT_DIR)/spare_map.txt | \
+	@python3 scripts/spare_map.py $(SPARE_MAP_DEF) --start $(LAYOUT_DIR)/3_spares.def --report $(LAYOUT_DIR)/spare_map.txt | \
 	    grep -vE '^spare_map: (spare_|group )'
 
 # The map passes the good test layout and fails each spoiled one with its own message
-SPARE_CASES := float driven unit fence far name
+SPARE_CASES := float driven unit fence far name moved
 
 test-spare-map:
-	@python3 scripts/spare_map.py tests/cases/spares_good.def --reach 35 >/dev/null \
+	@python3 scripts/spare_map.py tests/cases/spares_good.def --reach 35 --start tests/cases/spares_good.def >/dev/null \
 	    || { echo "test-spare-map: FAIL, the map failed the good layout"; exit 1; }
 	@echo "test-spare-map: the good layout passes"
 	@failed=0; \
 	for case in $(SPARE_CASES); do \
 	    log=$$(mktemp); \
-	    if python3 scripts/spare_map.py tests/cases/spares_$$case.def --reach 35 >$$log 2>&1; then \
+	    start=; [ $$case = moved ] && start="--start tests/cases/spares_good.def"; \
+	    if python3 scripts/spare_map.py tests/cases/spares_$$case.def --reach 35 $$start >$$log 2>&1; then \
 	        echo "test-spare-map: FAIL, the map passed spares_$$case.def"; failed=1; \
 	    elif grep -qE -f tests/cases/spares_$$case.expected $$log; then \
 	        echo "test-spare-map: spares_$$case.def failed the map, as it must: $$(grep -E -f tests/cases/spares_$$case.expected $$log | head -1)"; \

@@ -12,7 +12,9 @@ groups by unit and place with their cells and area. It fails when:
 - a unit with more registers than --small has no group;
 - a fence (a DEF region) has no group inside it;
 - a register lies farther than the reach (Manhattan, between cell centres)
-  from every group's centre.
+  from every group's centre;
+- with --start (the spare stage's DEF), a spare of the start is missing,
+  has moved or turned, or is not fixed.
 
 The reach defaults to spare_reach in flow/spare_plan.tcl.
 """
@@ -134,6 +136,7 @@ def main():
     parser.add_argument("--reach", type=float, help="um, Manhattan; default from flow/spare_plan.tcl")
     parser.add_argument("--small", type=int, default=8, help="units with no more registers need no group")
     parser.add_argument("--report", help="write the map here as well")
+    parser.add_argument("--start", help="DEF of the spare stage: every spare must stand there still, fixed")
     args = parser.parse_args()
 
     lefs = args.lef
@@ -261,6 +264,29 @@ def main():
         fail_line(problems, "%d registers lie farther than %.1f um from every group, the worst %.1f um (%s at %.1f, %.1f)"
                   % (far, reach, worst[0], worst[1], worst[2][0], worst[2][1]))
 
+    # Spares held where the spare stage put them
+    start_line = None
+    if args.start:
+        start_components = read_def(args.start)[0]
+        start_spares = {name: c for name, c in start_components.items() if name.startswith("spare_")}
+        if not start_spares:
+            fail_line(problems, "the start %s holds no spare" % args.start)
+        moved = 0
+        for name, (master, x, y, orient, status) in sorted(start_spares.items()):
+            now = components.get(name)
+            if now is None:
+                fail_line(problems, "%s of the start is gone" % name)
+            elif (now[0], now[1], now[2], now[3]) != (master, x, y, orient):
+                moved += 1
+                if moved <= 5:
+                    fail_line(problems, "%s moved from %s (%.3f, %.3f) %s to %s (%.3f, %.3f) %s"
+                              % (name, master, x, y, orient, now[0], now[1], now[2], now[3]))
+            elif now[4] != "FIXED":
+                fail_line(problems, "%s is %s, not FIXED" % (name, now[4]))
+        if moved > 5:
+            fail_line(problems, "%d spares moved in all" % moved)
+        start_line = "spare_map: %d spares of the start %s checked in place" % (len(start_spares), args.start)
+
     # Report
     total_cells = sum(cells_by_unit.values())
     total_area = sum(area_by_unit.values())
@@ -268,6 +294,8 @@ def main():
     lines.append("spare_map: %d groups, %d cells, %.2f um2, %.2f%% of %.1f um2 of standard cells"
                  % (len(groups), total_cells, total_area, 100.0 * total_area / cell_area if cell_area else 0.0, cell_area))
     lines.append("spare_map: farthest register %.1f um from a group (reach %.1f um)" % (worst[0], reach))
+    if start_line:
+        lines.append(start_line)
     lines.append("spare_map: unit            groups  cells  area_um2  registers")
     for unit in sorted(unit_groups):
         lines.append("spare_map: %-16s %5d %6d %9.2f %10d" % (unit, len(unit_groups[unit]), cells_by_unit[unit],
