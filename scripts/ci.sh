@@ -53,6 +53,8 @@ step "floorplan and global placement" make --no-print-directory place
 step "floorplan and scan targets" make --no-print-directory check-floorplan
 step "floorplan check fails on a spoiled design" make --no-print-directory test-check-floorplan
 step "equivalence of the placed netlist" make --no-print-directory equiv-place
+step "spare stage and the spare map" bash -c "make --no-print-directory spares && make --no-print-directory spare-map SPARE_MAP_DEF=build/layout/3_spares.def"
+step "spare map fails on spoiled layouts" make --no-print-directory test-spare-map
 step "early sign-off on the placed design" signoff_partial build/ci/early.log \
     --early build/layout/2_global_place.def
 

@@ -306,6 +306,10 @@ def main():
     lines.append("spare_map: group                        x_um     y_um")
     for prefix, (x, y) in sorted(group_centre.items(), key=lambda item: (item[1][1], item[1][0])):
         lines.append("spare_map: %-26s %8.2f %8.2f" % (prefix, x, y))
+    lines.append("FIGURE spare_groups %d" % len(groups))
+    lines.append("FIGURE spare_cells %d" % total_cells)
+    lines.append("FIGURE spare_area_um2 %.2f" % total_area)
+    lines.append("FIGURE spare_reach_worst_um %.1f" % worst[0])
     for problem in problems:
         lines.append("spare_map: FAIL, %s" % problem)
     lines.append("spare_map: %s" % ("FAIL, %d problems" % len(problems) if problems else "pass"))
