@@ -200,3 +200,13 @@ test-spare-map:
 	    rm -f $$log; \
 	done; \
 	exit $$failed
+
+# Leakage of the spare cells against the block's, at the slow corner, from the final netlist
+SPARE_LEAKAGE_NETLIST ?= $(LAYOUT_DIR)/final.v
+
+.PHONY: spare-leakage
+spare-leakage:
+	@test -f $(SPARE_LEAKAGE_NETLIST) || { echo "spare-leakage: no $(SPARE_LEAKAGE_NETLIST)"; exit 1; }
+	@SPARE_LIBS="$(SS_CELL_LIBS) $$(grep -E 'fakeram(7_64x256|_256x128)\.lib' $(KIT_DIR)/macro_lib.txt | tr '\n' ' ')" \
+	    SPARE_NETLIST=$(SPARE_LEAKAGE_NETLIST) $(STA) scripts/spare_leakage.tcl 2>&1 | tee $(LAYOUT_DIR)/spare_leakage.log | grep -E '^(spare_leakage|FIGURE)'
+	@grep -q '^FIGURE spare_leakage_uw' $(LAYOUT_DIR)/spare_leakage.log
