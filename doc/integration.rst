@@ -50,6 +50,15 @@ them as their connection.
      - ``core_clk``, ``core_rst_n``, ``scan_en``, ``scan_in[7:0]``,
        ``scan_out[7:0]``
 
+Release 1.1 keeps release 1.0's outline, ports, pin shapes and layers, the
+order of the pins on each edge and the M9 supply straps, so a chip laid out
+against release 1.0 takes release 1.1's abstract in the same place.
+Sign-off's ``frozen`` check holds the ports, pins, pin order and outline to
+release 1.0's final layout, which ``make release-1.0`` rebuilds from its
+commit (``3909c37``) into ``build/release_1.0`` before ``make signoff``. The
+grid is built by the same floorplan stage from the same settings, so the
+straps are release 1.0's too.
+
 Clocks
 ------
 
@@ -271,6 +280,18 @@ withdrawn ``fakeram7_256x256``. ``make check-handoff`` checks the views and
 ``make test-check-handoff`` shows each of its checks failing on a spoiled
 copy (``runs/release.rst``).
 
+The GDS holds the ten SRAMs as instances of two empty cells,
+``fakeram_256x128`` (eight) and ``fakeram7_64x256`` (two), because the kit
+has no layout for them: the merge step says ``left 2 SRAM cells empty``.
+Before the chip's DRC and LVS, fill them from the memory release: read the
+release's GDS of each macro and let its cell, of the same name, replace the
+empty one (in KLayout, read the release's GDS into the layout and copy each
+macro's tree into the cell of that name; most stream-out tools take the
+macro's GDS in their list of cell layouts). The cell names, sizes and pins
+are those of the macros' LEFs in the list that ``make kit`` builds, so the
+instances' placement and orientation need no change. Until they are filled,
+DRC and LVS of the chip see the SRAMs as black boxes with pins only.
+
 Each timing model was written in a session of its own corner, from the
 constraints without input drivers, so that the clock pin's driver is not
 counted into every arc. The models leave these out:
@@ -281,6 +302,75 @@ counted into every arc. The models leave these out:
   netlist, the SPEF and ``issue_engine.sdc`` in the mode ``shift``.
 * They carry no noise, no power and no internal paths between registers,
   which the block's own sign-off covers.
+
+Port arcs against release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 is laid out again with its spare cells, and a new layout of the
+same netlist moves the ports' timing: the clock tree, the repairs and the
+routes of the port paths all come out differently. Each port arc of release
+1.1's three models lies within **125 ps** of release 1.0's, at every corner,
+and ``make check-handoff`` fails otherwise (``scripts/port_arcs.py``, against
+``runs/release_1.0_port_arcs.csv``, read from release 1.0's views). Each arc
+is read at 20 ps transitions and, for a clock-to-output arc, 4 fF of load.
+The tolerance is the spread measured between layouts of this netlist: two
+trial layouts with spares moved the arcs by up to 123 ps and 80 ps at SS
+(``runs/spares.rst``), the largest on setup arcs of ``mx_result*`` inputs
+and on the clock-to-output of ``pd_admit_ready``; at FF the moves are about
+half as large.
+
+Every arc of release 1.1 still meets its port budget at every corner, which
+``make check-handoff`` checks as well. A chip that was timed against the
+budgets needs no change. A chip that was closed against release 1.0's own
+arcs with less margin than 125 ps must be timed again with release 1.1's
+models before it takes release 1.1.
+
+Spare cells
+-----------
+
+From release 1.1 the block holds 49 groups of spare cells for metal-only
+fixes: 833 cells and 109.3 um2, about 1% of the standard-cell area, all RVT.
+Each group has two scan flops, a clock gate, two NAND2, two NOR2, an AOI22,
+an OAI22, an XOR2, three inverters (two ``x1``, one ``x4``), two buffers
+(``x2``, ``x4``), a tie-high and the tie-low that ties every spare input.
+Spare outputs are open. ``get_cells spare_*`` finds every spare; a group is
+``spare_<unit>_<nn>_*``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 48
+
+   * - Unit
+     - Groups
+     - Where
+   * - Scoreboard and pickers
+     - 22
+     - west and south of the action array, where its registers lie
+   * - Action store
+     - 10
+     - three in each channel fence and three in the east strip, along the
+       array's height, and one south of the array by the bank control
+   * - Result queue
+     - 7
+     - west of the array, from the middle of the core to the north edge
+   * - Context manager
+     - 4
+     - south of the array and in the west
+   * - Descriptor store, slot table
+     - 2 each
+     - west and south of the array, beside their registers
+   * - Program loader, AHB slave
+     - 1 each
+     - west side; the AHB slave's group by the west edge
+
+Every register lies within 35 um (Manhattan) of a group.
+``runs/spares.rst`` lists each group and its place. The specification's
+spare cell plan (:ref:`spec-spares`) gives the reasons for the mix and the
+rules of a metal-only change: signal wires on M2 to M7 and vias V1 to V6
+only, no cell moved, added or resized, and the supplies, pins, M8 and M9
+untouched, so the abstract and the pins of a metal-only release stay those
+of release 1.1. The spare flops' clocks and the spare gates' inputs are tied
+low; a fix connects them to a leaf of the tree in metal and is timed again.
 
 Power and IR drop
 -----------------
