@@ -901,6 +901,13 @@ the flops, and every tie net, is set dont-touch, and every spare is fixed
 in place once legalized, before the tree is built. The flops are left free
 of dont-touch because the tree builder refuses a dont-touch flop; fixed in
 place, with a tied clock and no load, they are neither moved nor resized.
+The spare stage legalizes the whole placement once, which moves
+neighbouring cells by a few microns to make room for each group.
+
+Sign-off needs no entry for the spares: its structure, equivalence, RTL,
+crossing and LVS checks take cells with tied inputs and open outputs as
+they are. The project's gating share and scan shift check count the spare
+flops and spare clock gates apart, since their pins are tied by design.
 
 Names
 ~~~~~
