@@ -220,6 +220,23 @@ def main():
         box(*region, FENCE, False)
     box(x0, y0, x1, y1, FENCE, False)
 
+    # Mark each spare group (cells named spare_<unit>_<nn>_*) with a white square ringed in black
+    groups = defaultdict(list)
+    for name, (master, x, y, orient) in components.items():
+        found = re.match(r"(spare_.+_\d{2})_", name)
+        if found:
+            cell_width, cell_height = sizes[master]
+            groups[found.group(1)].append((x + cell_width / 2, y + cell_height / 2))
+    for points in groups.values():
+        gx = sum(p[0] for p in points) / len(points)
+        gy = sum(p[1] for p in points) / len(points)
+        column, row = int((gx - x0) * scale), int((y1 - gy) * scale)
+        for dr in range(-3, 4):
+            for dc in range(-3, 4):
+                put(column + dc, row + dr, (0, 0, 0) if max(abs(dr), abs(dc)) == 3 else (255, 255, 255))
+    if groups:
+        say(f"{len(groups)} spare groups marked")
+
     # Mark each pin with a short tick into the core, coloured by neighbour
     for name, x, y in pins:
         colour = next((colour for prefix, colour in PIN_GROUPS if name.startswith(prefix)), PIN_OTHER)
