@@ -204,6 +204,34 @@ area, with the core at 44,125 um2 since the outline was frozen.
      - pass
      - 11,599
 
+   * - Layout K1, ``spares.rst``
+     - d1ceac1
+     - routed with spares, whole sign-off in the development build (PASS, 31 checks), project scripts
+     - +64.0
+     - 0
+     - +12.5
+     - 0.05%
+     - pass
+     - 11,709
+   * - Layout K2, ``spares.rst``
+     - not committed
+     - routed with spares on free sites, flow timing, views; not kept
+     - +53.6 (flow)
+     - 0
+     - +4.0 (flow)
+     - 0.05%
+     - 0 router
+     - 11,771
+   * - Layout K, ``release_1_1.rst``
+     - 2e69aea (69721ca)
+     - clean checkout to GDS beside release 1.0's rebuild, whole sign-off (PASS), project scripts, release run, hand-off views
+     - +64.0
+     - 0
+     - +12.5
+     - 0.05%
+     - pass
+     - 11,709
+
 From layout J on, the overflow column gives the area of the gcells that the
 global router's congestion report lists after its last repair, as a share of
 the die. Layout H7, rebuilt, reads 0.42% by that count.
