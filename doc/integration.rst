@@ -349,7 +349,7 @@ Spare outputs are open. ``get_cells spare_*`` finds every spare; a group is
    * - Action store
      - 10
      - three in each channel fence and three in the east strip, along the
-       array's height, and one south of the array by the bank control
+       array's height, and one just south of the array
    * - Result queue
      - 7
      - west of the array, from the middle of the core to the north edge
