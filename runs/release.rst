@@ -1,6 +1,11 @@
 Release 1.0
 ===========
 
+Release 1.1 followed, with spare cells and the same pins
+(``release_1_1.rst``); the figures below stay those of release 1.0, whose
+sign-off record is kept as ``release_1.0_signoff.csv``. ``make
+release-1.0`` lays release 1.0 out again from its commit.
+
 Release 1.0 is the issue engine at 32 contexts with 131 match credits and a
 128-entry result queue, laid out in the outline frozen at RTL freeze (die
 175.986 x 261.360 um). Its build is layout J. Every figure below comes from
