@@ -411,16 +411,31 @@ sticky bit in ``ERROR`` and has the outcome given.
    * - ``mx_frame_start`` missing
      - Alignment kept
      - ``frame_missing``
+   * - Credit that returns in a cycle that starts with all 131 credits
+       free by the count
+     - The count stays at 131. With one request in the same cycle it ends
+       the cycle at 131, and with two at 130.
+     - ``credit_overflow``
 
 The checks rest on the one-result and one-completion rules and do not
 cover every breach of them. A second result for the same issued table that
-arrives before the first one's action word has left passes the check, and
-both action words leave. Both return a credit, and the free-credit count
-stops at 131. A spare completion for a context whose count is above zero is
-taken as real and can release a field early. A stray result that waits in
-the queue holds an entry without a credit, so the queue can fill and drop a
-real result, whose context then never retires until a core reset. The
-result queue is sized for the engine's own requests only. A completion judged against a count of zero is judged against the count
+arrives before the first one's action word has left passes the result
+check, and both action words leave, so the datapath applies that action
+twice. Both return a credit, and the count then stands one above the true
+number of free credits. No legitimate credit returns while all 131 are free,
+so ``credit_overflow`` is set by the first return that finds the count at
+131. That return comes at the latest when the engine drains, because the
+last real credit then comes back to a count that already reads 131. The
+bit is set when the count would pass 131, not when the duplicate arrives,
+and it does not stop the second action word. Until it is set the engine can
+have more than 131 matches in flight, and the queue can drop a real result,
+whose context then never retires until a core reset.
+
+A spare completion for a context whose count is above zero is taken as real
+and can release a field early. A stray result that waits in the queue
+holds an entry without a credit, so the queue can fill and drop a real
+result. The result queue is sized for the engine's own requests only. A
+completion judged against a count of zero is judged against the count
 before the edge, so it is dropped even if an action word of that context
 leaves in the same cycle.
 
@@ -466,7 +481,8 @@ positions and reserved bits return 0.
        ``result_context``, bit 1 ``result_overflow``, bit 2
        ``result_unexpected``, bit 3 ``done_unexpected``, bit 4
        ``frame_misaligned``, bit 5 ``frame_missing``, bit 6
-       ``slot_conflict``.
+       ``slot_conflict``, bit 7 ``credit_overflow``. A bit that is set and
+       cleared in the same cycle ends the cycle set.
    * - ``0x000C``
      - ``FRAME_LENGTH``
      - RW, program

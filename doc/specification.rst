@@ -920,6 +920,8 @@ place, and fails if a spare input floats or a spare output drives a net, if
 a unit with more than eight registers or a fence has no group, or if a
 register lies more than 35 um from every group.
 
+.. _spec-metal-only:
+
 What a metal-only change may touch
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -934,6 +936,229 @@ contacts and V0), any cell or its M1, the M1 and M2 rails, the supply
 straps on M5 to M9, the signal pins on M4 to M7 at the edges, or anything on
 M8 and M9. It moves no cell, adds none and resizes none: the integrator's
 abstract, pins and timing views stay valid apart from the changed paths.
+
+.. _spec-credit-overflow:
+
+Credit overflow check
+---------------------
+
+Release 1.2 adds bit 7 of ``ERROR``, ``credit_overflow``. By the credit
+rules a legitimate credit never comes back while all 131 are free: a
+request takes its credit in the cycle after its pick, long before its
+result can return, and the core reset and the drain clear the action path
+along with the count. A credit that returns in a cycle that starts with the
+count at 131 is therefore a breach, almost always of the one-result rule by
+the crossbar.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - In a cycle that starts with the count at 131
+     - Outcome
+   * - A credit returns
+     - ``credit_overflow`` is set at the edge that ends the cycle, and the
+       count stays at 131
+   * - A credit returns with one request
+     - Set, and the count ends the cycle at 131
+   * - A credit returns with two requests
+     - Set, and the count ends the cycle at 130
+   * - A write of 1 to bit 7 in the same cycle as a set
+     - The bit ends the cycle set, as for bits 0 to 6
+
+The bit is sticky, cleared by writing 1 to bit 7 of ``ERROR``, and cleared
+by the core reset, like bits 0 to 6. The AHB reset leaves it, as it leaves
+the other bits. A duplicate result is flagged when the count would pass
+131, not when it arrives. Its action word still leaves, so the action is
+applied twice, and until the bit is set the engine can have more than 131
+matches in flight. At the latest, the bit is set when the engine drains,
+because the last real credit then returns to a count that already reads
+131. A duplicate that arrives for a table that is not outstanding is marked
+and sets ``result_unexpected`` instead, and returns no credit.
+
+In RTL the set is ``credit_return & (free_q == 131)`` in ``action_queue``
+(``err_credit_overflow``), and the bit is ``error_q[7]`` of
+``prog_loader``, in the same enable and read path as bits 0 to 6.
+
+.. _spec-eco-plan:
+
+ECO plan for release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 makes the check in metal alone, on release 1.1's spare cells,
+so release 1.1's base layers stay cell for cell and place for place. The
+change is described by ``eco/credit_overflow.eco``, which the ECO stage
+reads (:ref:`spec-eco-stage`). Nets are named by the release 1.1 netlist
+where they exist, and new nets as the RTL names its signals.
+
+The logic needs one flop and ten gates. The flop is a spare ``SDFHx1``,
+whose only output is ``QN``, so it stores the complement of the next state
+and ``QN`` is the bit itself (net ``u_prog_loader.error_q[7]``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 34 36
+
+   * - Spare cell
+     - Function
+     - Inputs
+   * - ``spare_slot_table_02_nor2_0``
+     - set, ``credit_return & (free_q == 131)``
+     - ``return_q``'s ``QN`` (``_007756_``) and the existing compare
+       ``free_q != 131`` (``_018296_``)
+   * - ``spare_slot_table_02_buf4_0``
+     - set, driving the 90 um wire north (``err_credit_overflow``)
+     - the set
+   * - ``spare_ctx_manager_02_nand2_0``
+     - inverted clear, ``!(W & cmd_wdata[7])``
+     - ``W`` = execute, allowed, write and ``sel_error`` (``_048551_``,
+       the net that clears bits 0 to 6), and ``cmd_wdata[7]`` (``_021922_``)
+   * - ``spare_ctx_manager_02_aoi22_0``
+     - ``!(set | (q & !clear))``
+     - set on both A inputs, the bit and the inverted clear
+   * - ``spare_ctx_manager_02_nor2_0``
+     - next state, ``!rst & (set | (q & !clear))``
+     - the core reset copy ``net11175``, which resets bits 3 to 5, and the
+       AOI22
+   * - ``spare_ctx_manager_02_inv1_0``
+     - complement of the next state, into ``D``
+     - the NOR2
+   * - ``spare_ctx_manager_02_sdfh_0``
+     - ``error_q[7]``
+     - ``CLK`` on ``clknet_leaf_49_core_clk``, ``SE`` and ``SI`` stay tied
+   * - ``spare_ctx_manager_02_nand2_1``
+     - ``!(allowed & !cmd_write & sel_error)``
+     - ``_047054_`` (allowed read) and ``_040658_`` (``sel_error``)
+   * - ``spare_ctx_manager_02_inv1_1``
+     - ``!error_q[7]``
+     - the bit
+   * - ``spare_ctx_manager_02_inv4_0``
+     - inverted read data of bit 7, as release 1.1 forms it
+     - ``_052397_``
+   * - ``spare_ctx_manager_02_oai22_0``
+     - read data of bit 7 with the new term,
+       ``V | (allowed & !cmd_write & sel_error & error_q[7])``
+     - the NAND2, ``!error_q[7]``, and the inverted read data on both B
+       inputs
+
+The response register's input gate ``_096801_`` (``AO32``) takes the new read
+data on its ``A3`` pin in place of ``_052397_``. Its other inputs keep the
+response while no command finishes, so the new term reaches
+``rsp_rdata_q[7]`` only as an ``ERROR`` read ends.
+
+Group ``spare_ctx_manager_02`` is the nearest group to the loader's
+``ERROR`` bits, the response register's input gate (7 um) and the clear,
+select and reset nets (10 to 20 um). Group ``spare_slot_table_02`` lies
+5 um from the return register and the existing compare, so the set is formed
+there and one buffered wire carries it north. After the change
+``spare_ctx_manager_02`` keeps a NOR2, the XOR2, both buffers, one flop, the
+clock gate and the tie-high cell. ``spare_slot_table_02`` keeps both NAND2s,
+a NOR2, the AOI22, the OAI22, the XOR2, all three inverters, ``BUFx2``, both
+flops, the clock gate and the tie-high cell.
+
+The flop's ``CLK`` joins ``clknet_leaf_49_core_clk``, the free-running leaf
+that clocks ``ERROR`` bits 4 and 5. Bits 0 to 6 are not behind a clock gate
+in release 1.1: each holds through its own next-state logic, as bit 7 does
+here. The leaf gains one sink, 1.0 fF with its wire.
+
+The flop stays out of the scan chains. Joining a chain in metal would cut
+an existing link, add a shift path with its own hold timing on a leaf that
+the tree does not balance for it, and change the chain's length, which the
+scan patterns of release 1.1 rely on. The cost is that scan test neither
+loads nor observes ``error_q[7]``: its next-state gates are tested only
+through functional patterns, and the read gates only with the bit at its
+reset value.
+
+Load added to each tapped net, with its slack in release 1.1 (worst of both
+corners, ``make eco-nets``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Net
+     - Load before, fF
+     - Setup slack, ps
+     - Hold slack, ps
+   * - ``_007756_`` (``return_q``)
+     - 4.0
+     - 458.0
+     - 34.8
+   * - ``_018296_`` (count at 131)
+     - 18.7
+     - 378.2
+     - 110.6
+   * - ``_021922_`` (``cmd_wdata[7]``)
+     - 2.7
+     - 556.4
+     - no check
+   * - ``_040658_`` (``sel_error``)
+     - 1.2
+     - 363.4
+     - no check
+   * - ``_047054_`` (allowed read)
+     - 3.2
+     - 114.8
+     - 78.9
+   * - ``_048551_`` (``W``)
+     - 10.6
+     - 479.9
+     - 127.2
+   * - ``_052397_`` (read data, bit 7)
+     - 3.9
+     - 151.9
+     - 78.9
+   * - ``net11175`` (core reset)
+     - 11.3
+     - 544.2
+     - 168.8
+   * - ``clknet_leaf_49_core_clk``
+     - 3.4
+     - 668.4
+     - 24.8
+
+Each new input adds 0.5 to 2.3 fF of pin and a few fF of wire. No tapped
+net is critical: the least slack is 114.8 ps, against about 20 ps that the
+added load costs, so no tapped net needs a spare buffer. Only the set is
+buffered, because it crosses 90 um of the block from a weak ``NOR2``.
+
+The change may use only the layers in :ref:`spec-metal-only`: signal wires
+on M2 to M7 and vias V1 to V6. No fill is drawn in metal, so none is redone.
+
+The timing views' port arcs must stay within 2 ps of release 1.1's. No
+tapped or rerouted net lies on a path from a port to a register or from a
+register to a port, and leaf 49 clocks no port register, so the arcs can
+move only through the coupling of a new wire that runs beside a port net,
+which the 2 ps allow for.
+
+.. _spec-eco-stage:
+
+ECO stage
+~~~~~~~~~
+
+``make release-1.1`` rebuilds release 1.1 from its commit and checks that
+its final DEF equals release 1.1's byte for byte. The ECO stage
+(``flow/metal_eco.mk``) then works on that DEF:
+
+#. ``flow/metal_eco.tcl`` reads the ECO file, refuses a cell that is not a
+   free spare (every input on its group's tie net, every output open), a net
+   that neither exists nor is declared, a declared net that exists, a pin
+   that the cell lacks and a spare named twice, then moves the named pins
+   from the tie nets to their nets and drops the wires of every net whose
+   pins changed.
+#. ``scripts/def_freeze.py`` writes a scratch copy in which every other
+   routed net is special wiring, so the router sees it as fixed metal.
+#. ``flow/metal_route.tcl`` routes the changed nets in that copy on M2 to
+   M7 and fails on any router violation.
+#. ``scripts/def_splice.py`` takes the changed nets' new routes into the
+   layout. Every other net keeps its own wiring, as written.
+#. ``flow/metal_final.tcl`` checks that every cell has its start's master,
+   place and orientation and that no input floats, and writes the final
+   DEF, netlist and database.
+
+The stage adds, moves, resizes and removes no cell, so no buffer or hold
+cell can be added. A setup or hold miss that needs one is reported from its
+paths and left to a base-layer release.
 
 .. _spec-sizes:
 
@@ -1213,7 +1438,9 @@ Only results that break the crossbar's contract can fill the queue:
   credit is lost until a core reset.
 * A second result for a table that is still outstanding is not marked. It
   returns a second credit and sends a second action word, so the count of
-  matches in flight can exceed 131.
+  matches in flight can exceed 131. The count then reads one above the
+  true number of free credits, and the first credit that returns while it
+  reads 131 sets ``ERROR.credit_overflow`` (:ref:`spec-credit-overflow`).
 
 Software recovers from each of these by a core reset once the ``ERROR`` bit
 is seen.
