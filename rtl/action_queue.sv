@@ -43,7 +43,8 @@ module action_queue #(
   output logic                queue_empty,
   output logic                queue_busy,
   output logic                err_result_context,
-  output logic                err_result_overflow
+  output logic                err_result_overflow,
+  output logic                err_credit_overflow
 );
 
   localparam int ENTRY_BITS = 15;
@@ -312,5 +313,10 @@ module action_queue #(
 
   assign free_credits = free_q;
   assign credits_ok = credits_ok_q;
+
+  // Flag a credit that returns while every credit is free
+  // No legitimate credit can return then, so the count already stands above
+  // the true one, most often after a duplicate result.
+  assign err_credit_overflow = credit_return & (free_q == 8'(CREDITS));
 
 endmodule

@@ -136,6 +136,7 @@ module issue_engine #(
 
   logic                              err_result_context;
   logic                              err_result_overflow;
+  logic                              err_credit_overflow;
   logic                              err_result_unexpected;
   logic                              err_done_unexpected;
   logic                              err_frame_misaligned;
@@ -353,7 +354,8 @@ module issue_engine #(
     .queue_empty         (queue_empty),
     .queue_busy          (queue_busy),
     .err_result_context  (err_result_context),
-    .err_result_overflow (err_result_overflow)
+    .err_result_overflow (err_result_overflow),
+    .err_credit_overflow (err_credit_overflow)
   );
 
   // Read the action words
@@ -412,6 +414,7 @@ module issue_engine #(
     .store_empty           (store_empty),
     .err_result_context    (err_result_context),
     .err_result_overflow   (err_result_overflow),
+    .err_credit_overflow   (err_credit_overflow),
     .err_result_unexpected (err_result_unexpected),
     .err_done_unexpected   (err_done_unexpected),
     .err_frame_misaligned  (err_frame_misaligned),

@@ -25,6 +25,7 @@ module prog_loader #(
 
   input  logic                err_result_context,
   input  logic                err_result_overflow,
+  input  logic                err_credit_overflow,
   input  logic                err_result_unexpected,
   input  logic                err_done_unexpected,
   input  logic                err_frame_misaligned,
@@ -94,9 +95,9 @@ module prog_loader #(
   logic [5:0]   frame_length_q;
   logic [63:0]  table_mask_q;
   logic [31:0]  staging_q [7];
-  logic [6:0]   error_q;
-  logic [6:0]   error_set;
-  logic [6:0]   error_clear;
+  logic [7:0]   error_q;
+  logic [7:0]   error_set;
+  logic [7:0]   error_clear;
   logic         slot_conflict;
 
   logic [5:0]   valid_count;
@@ -243,15 +244,15 @@ module prog_loader #(
   end
 
   // Collect sticky errors
-  assign error_set = {slot_conflict, err_frame_missing, err_frame_misaligned, err_done_unexpected,
-                      err_result_unexpected, err_result_overflow, err_result_context};
-  assign error_clear = (execute && allowed && cmd_write && sel_error) ? cmd_wdata[6:0] : 7'd0;
+  assign error_set = {err_credit_overflow, slot_conflict, err_frame_missing, err_frame_misaligned,
+                      err_done_unexpected, err_result_unexpected, err_result_overflow, err_result_context};
+  assign error_clear = (execute && allowed && cmd_write && sel_error) ? cmd_wdata[7:0] : 8'd0;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       error_q <= '0;
     end
-    else if ((error_set != 7'd0) || (error_clear != 7'd0)) begin
+    else if ((error_set != 8'd0) || (error_clear != 8'd0)) begin
       error_q <= (error_q & ~error_clear) | error_set;
     end
   end
@@ -286,7 +287,7 @@ module prog_loader #(
       register_rdata[23:16] = free_credits;
     end
     if (sel_error) begin
-      register_rdata[6:0] = error_q;
+      register_rdata[7:0] = error_q;
     end
     if (sel_frame_length) begin
       register_rdata[5:0] = frame_length_q;
