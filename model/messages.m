@@ -21,6 +21,8 @@ const
   HIDDEN_DONES: false;
   EARLY_DONES: false;
   EXCUSE_LOST: true;
+  EXCUSE_REPEAT: false;
+  FLAG_CREDIT_OVERFLOW: true;
 
 type
   Context: scalarset(CONTEXTS);
@@ -73,6 +75,7 @@ type
 var
   running: boolean;
   sticky_error: boolean;
+  credit_overflow: boolean;
   credits: 0..CREDITS;
   board: array [Context] of Scoreboard;
   queue: array [0..QUEUE_DEPTH-1] of Entry;
@@ -89,6 +92,8 @@ var
   stray_dones_left: 0..STRAY_DONES;
   faulted: boolean;
   lost: boolean;
+  repeats: 0..STRAY_RESULTS;
+  saturated: 0..STRAY_RESULTS;
 
 -- Program
 function owing(progress: Progress): boolean;
@@ -109,6 +114,14 @@ begin
     end;
   end;
   return total;
+end;
+
+function drained(): boolean;
+begin
+  return running & queue_count = 0 & link_count = 0
+    & forall c: Context do
+        !board[c].valid & forall t: Table do forall g: Generation do !lookup[c][t][g] end end
+      end;
 end;
 
 function predecessor(table: Table; other: Table): boolean;
@@ -161,6 +174,20 @@ begin
     link[link_count].action := action;
   end;
   link_count := link_count + 1;
+end;
+
+-- Credit return, held at the maximum
+procedure return_credit();
+begin
+  if credits = CREDITS then
+    saturated := saturated + 1;
+    if FLAG_CREDIT_OVERFLOW then
+      credit_overflow := true;
+      sticky_error := true;
+    end;
+  else
+    credits := credits + 1;
+  end;
 end;
 
 procedure pop_queue();
@@ -231,6 +258,7 @@ startstate
 begin
   running := true;
   sticky_error := false;
+  credit_overflow := false;
   credits := CREDITS;
   for c: Context do
     clear_board(c);
@@ -255,6 +283,8 @@ begin
   stray_dones_left := STRAY_DONES;
   faulted := false;
   lost := false;
+  repeats := 0;
+  saturated := 0;
 end;
 
 -- Admission
@@ -293,29 +323,42 @@ rule "action out"
 ==>
 var
   entry: Entry;
-  suppress: boolean;
+  repeat: boolean;
 begin
   entry := queue[0];
   pop_queue();
-  suppress := entry.marked
-    | (OUTPUT_RECHECK & !(board[entry.context].valid & board[entry.context].issued[entry.table]
-                          & !board[entry.context].complete[entry.table]));
-  if !suppress then
-    assert board[entry.context].valid "action for a free context";
-    assert !entry.genuine | entry.generation = board[entry.context].generation "result of an old packet accepted";
-    assert forall p: Table do predecessor(entry.table, p) -> board[entry.context].complete[p] end "action before its predecessor";
-    assert board[entry.context].count < MAX_COUNT "outstanding count overflow";
-    board[entry.context].complete[entry.table] := true;
-    board[entry.context].count := board[entry.context].count + 1;
-    for k: Container do
-      if writes(entry.table, entry.action, k) then
-        board[entry.context].pending[k] := true;
-      end;
-    end;
-    assert credits < CREDITS "credit overflow";
-    credits := credits + 1;
-    send(ActionWord, entry.context, entry.table, entry.action, board[entry.context].generation);
+  -- An unmarked entry whose table is no longer outstanding is the second of a duplicate.
+  repeat := !entry.marked
+    & !(board[entry.context].valid & board[entry.context].issued[entry.table]
+        & !board[entry.context].complete[entry.table]);
+  if entry.marked | (OUTPUT_RECHECK & repeat) then
+    return;
   end;
+
+  -- With EXCUSE_REPEAT the datapath is taken to absorb the repeat, so only its credit is modelled.
+  if EXCUSE_REPEAT & repeat then
+    assert !entry.genuine | entry.generation = board[entry.context].generation "result of an old packet accepted";
+    repeats := repeats + 1;
+    return_credit();
+    return;
+  end;
+
+  assert board[entry.context].valid "action for a free context";
+  assert !entry.genuine | entry.generation = board[entry.context].generation "result of an old packet accepted";
+  assert forall p: Table do predecessor(entry.table, p) -> board[entry.context].complete[p] end "action before its predecessor";
+  assert board[entry.context].count < MAX_COUNT "outstanding count overflow";
+  if repeat then
+    repeats := repeats + 1;
+  end;
+  board[entry.context].complete[entry.table] := true;
+  board[entry.context].count := board[entry.context].count + 1;
+  for k: Container do
+    if writes(entry.table, entry.action, k) then
+      board[entry.context].pending[k] := true;
+    end;
+  end;
+  return_credit();
+  send(ActionWord, entry.context, entry.table, entry.action, board[entry.context].generation);
 end;
 
 -- Retirement
@@ -466,7 +509,10 @@ rule "core reset"
 begin
   running := false;
   sticky_error := false;
+  credit_overflow := false;
   lost := false;
+  repeats := 0;
+  saturated := 0;
   credits := CREDITS;
   for c: Context do
     clear_board(c);
@@ -524,6 +570,15 @@ invariant "lost result is flagged"
 
 invariant "credits match the requests in flight"
   !running | lost | faulted | credits + requests_in_flight() = CREDITS;
+
+invariant "credits count each repeated action once"
+  !running | credits + requests_in_flight() + saturated = CREDITS + repeats;
+
+invariant "credit overflow only after a repeated action"
+  credit_overflow -> sticky_error & repeats > 0;
+
+invariant "repeated action flagged by the drain"
+  drained() & repeats > 0 -> credit_overflow;
 
 invariant "pending only while actions are outstanding"
   forall c: Context do

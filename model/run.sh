@@ -52,6 +52,7 @@ check() {
 check messages messages pass
 check messages messages_reset pass CORE_RESETS=true
 check messages messages_faults pass STRAY_RESULTS=1 STRAY_DONES=1 ACTIONS=1
+check messages messages_repeat pass STRAY_RESULTS=1 DUPLICATE_RESULTS=true EXCUSE_REPEAT=true ACTIONS=1
 
 # Pipeline model
 check pipeline pipeline pass
@@ -64,7 +65,8 @@ if [ "$1" = --broken ]; then
   check messages broken_early_done "$owed" EARLY_DONES=true
   check messages broken_hidden_done "$owed" STRAY_DONES=1 HIDDEN_DONES=true ACTIONS=1
   check messages broken_drain "sticky error only after a fault" CORE_RESETS=true DRAIN=false
-  check messages broken_duplicate "table acted twice\|credit overflow" STRAY_RESULTS=1 DUPLICATE_RESULTS=true ACTIONS=1
+  check messages broken_duplicate "table acted twice" STRAY_RESULTS=1 DUPLICATE_RESULTS=true ACTIONS=1
+  check messages broken_overflow_flag "repeated action flagged by the drain" STRAY_RESULTS=1 DUPLICATE_RESULTS=true EXCUSE_REPEAT=true FLAG_CREDIT_OVERFLOW=false ACTIONS=1
   check messages broken_lost "every packet retires" STRAY_RESULTS=1 EXCUSE_LOST=false ACTIONS=1
   check messages duplicate_recheck pass STRAY_RESULTS=1 DUPLICATE_RESULTS=true OUTPUT_RECHECK=true ACTIONS=1
   check pipeline broken_pick_pending "$owed" PENDING_CHECK=false
