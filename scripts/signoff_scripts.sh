@@ -63,7 +63,10 @@ run_check scan_shift 'scan_chain[0-9]*_length' python3 scripts/scan_shift.py "$F
 run_check clock_report 'clock_[a-z_]*_insertion_max_ps\|clock_[a-z_]*_skew_setup_ps' \
   python3 scripts/clock_report.py "$FINAL_DEF" "$SDC" "${clock_args[@]}" --out "$OUT/clock_report"
 run_check check_size 'cells\|macros' python3 scripts/check_size.py "$FINAL_NETLIST"
-run_check spare_map 'spare_[a-z_0-9]*' python3 scripts/spare_map.py "$FINAL_DEF" --start "${SPARE_START_DEF:-build/layout/3_spares.def}"
+eco_args=()
+[ -n "${SPARE_MAP_ECO:-}" ] && eco_args=(--eco "$SPARE_MAP_ECO")
+run_check spare_map 'spare_[a-z_0-9]*' python3 scripts/spare_map.py "$FINAL_DEF" --start "${SPARE_START_DEF:-build/layout/3_spares.def}" \
+  "${eco_args[@]}"
 run_check check_vt 'slvt_pct' python3 scripts/check_vt.py "$FINAL_NETLIST"
 run_check xcheck_rtl '[a-z_]*' bash scripts/xcheck.sh
 run_check xcheck_netlist '[a-z_]*' bash scripts/xcheck.sh "$FINAL_NETLIST"

@@ -16,6 +16,14 @@ groups by unit and place with their cells and area. It fails when:
 - with --start (the spare stage's DEF), a spare of the start is missing,
   has moved or turned, or is not fixed.
 
+A metal-only ECO puts spares to use. Each --eco file names the spares it
+uses on its gate lines (gate SPARE PIN=NET ...; net and rewire lines are
+read and left to the ECO's own checks). A spare on a gate line must have
+each named pin on its net, every other input on its group's tie net and
+every other output open; a spare connected otherwise but on no gate line
+fails as above, and the map names it. Used spares count in their groups,
+units, fences and reach like free ones.
+
 The reach defaults to spare_reach in flow/spare_plan.tcl.
 """
 
@@ -68,6 +76,36 @@ def clean(name):
     return name.replace("\\", "")
 
 
+def read_ecos(paths):
+    """Gate lines of the ECO files: spare -> (file:line, {pin: net})."""
+    gates = collections.OrderedDict()
+    for path in paths:
+        for number, line in enumerate(open(path), 1):
+            words = line.split("#", 1)[0].split()
+            if not words:
+                continue
+            where = "%s:%d" % (path, number)
+            if words[0] == "net" and len(words) == 2:
+                continue
+            if words[0] == "rewire" and len(words) == 4:
+                continue
+            if words[0] != "gate" or len(words) < 3:
+                raise SystemExit("spare_map: FAIL, %s: unread ECO line: %s" % (where, line.strip()[:80]))
+            spare = words[1]
+            if spare in gates:
+                raise SystemExit("spare_map: FAIL, %s: %s has a gate line already, at %s" % (where, spare, gates[spare][0]))
+            connections = collections.OrderedDict()
+            for word in words[2:]:
+                pin, equals, net = word.partition("=")
+                if not equals or not pin or not net:
+                    raise SystemExit("spare_map: FAIL, %s: %s is not PIN=NET" % (where, word))
+                if pin in connections:
+                    raise SystemExit("spare_map: FAIL, %s: pin %s of %s is named twice" % (where, pin, spare))
+                connections[pin] = net
+            gates[spare] = (where, connections)
+    return gates
+
+
 def read_def(path):
     text = open(path).read()
     units = re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.M)
@@ -89,6 +127,7 @@ def read_def(path):
             components[name] = (master, None, None, None, "UNPLACED")
     nets = {}
     pin_net = {}
+    written = {}
     for statement in section(text, "NETS").split(";"):
         found = re.match(r"\s*-\s+(\S+)(.*)", statement, re.S)
         if not found:
@@ -96,6 +135,7 @@ def read_def(path):
                 raise SystemExit("spare_map: FAIL, unread net statement: %s" % statement.strip()[:80])
             continue
         net = clean(found.group(1))
+        written[net] = found.group(1)
         connections = found.group(2).split("+", 1)[0]
         members = [(clean(inst), pin) for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", connections)]
         nets[net] = members
@@ -110,7 +150,7 @@ def read_def(path):
             for i in range(0, len(numbers), 4):
                 boxes.append(tuple(numbers[i:i + 4]))
             regions[clean(region.group(1))] = boxes
-    return components, nets, pin_net, regions
+    return components, nets, pin_net, regions, written
 
 
 def centre(component, sizes):
@@ -119,6 +159,36 @@ def centre(component, sizes):
     if orient in ("E", "W", "FE", "FW"):
         width, height = height, width
     return (x + width / 2, y + height / 2)
+
+
+def check_used(name, master, directions, gate, tie_net, nets, pin_net, shown, problems):
+    """A used spare against its gate line."""
+    where, connections = gate
+    if master.startswith("TIELO"):
+        fail_line(problems, "%s uses %s, its group's tie" % (where, name))
+        return
+    for pin in connections:
+        if pin not in directions:
+            fail_line(problems, "%s names pin %s, which %s (%s) does not have" % (where, pin, name, master))
+    for pin, direction in sorted(directions.items()):
+        net = pin_net.get((name, pin))
+        wanted = connections.get(pin)
+        if wanted is not None:
+            if net != clean(wanted):
+                fail_line(problems, "%s/%s is on %s, not on %s as %s says" % (name, pin, shown(net), wanted, where))
+        elif direction == "INPUT":
+            if net is None:
+                fail_line(problems, "%s/%s floats: %s leaves it out, so it must stay on its group's tie net"
+                          % (name, pin, where))
+            elif net != tie_net:
+                fail_line(problems, "%s/%s is on %s: %s leaves it out, so it must stay on its group's tie net"
+                          % (name, pin, shown(net), where))
+        elif direction == "OUTPUT":
+            if net is not None and len(nets.get(net, [])) > 1:
+                fail_line(problems, "%s/%s drives %s, but %s leaves it out: it must stay open"
+                          % (name, pin, shown(net), where))
+        else:
+            fail_line(problems, "%s/%s has direction %s" % (name, pin, direction))
 
 
 def plan_reach(path):
@@ -137,6 +207,8 @@ def main():
     parser.add_argument("--small", type=int, default=8, help="units with no more registers need no group")
     parser.add_argument("--report", help="write the map here as well")
     parser.add_argument("--start", help="DEF of the spare stage: every spare must stand there still, fixed")
+    parser.add_argument("--eco", action="append", default=[],
+                        help="ECO file whose gate lines name the spares it uses; may be given more than once")
     args = parser.parse_args()
 
     lefs = args.lef
@@ -151,9 +223,20 @@ def main():
         os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow", "spare_plan.tcl"))
 
     sizes, pins = read_lefs(lefs)
-    components, nets, pin_net, regions = read_def(args.def_file)
+    components, nets, pin_net, regions, written = read_def(args.def_file)
+    gates = read_ecos(args.eco)
     problems = []
     lines = []
+
+    def shown(net):
+        return "no net" if net is None else written.get(net, net)
+
+    # Spares the ECO files name
+    for spare, (where, connections) in gates.items():
+        if not spare.startswith("spare_"):
+            fail_line(problems, "%s names %s, which is not a spare" % (where, spare))
+        elif spare not in components:
+            fail_line(problems, "%s names %s, which is not in the layout" % (where, spare))
 
     # Spares by group
     groups = collections.OrderedDict()
@@ -181,6 +264,7 @@ def main():
     area_by_unit = collections.Counter()
     cells_by_unit = collections.Counter()
     kinds = collections.Counter()
+    used = collections.OrderedDict()
     for (unit, number), members in groups.items():
         prefix = "spare_%s_%s" % (unit, number)
         ties = [name for name, kind, master in members if master.startswith("TIELO")]
@@ -191,20 +275,29 @@ def main():
             fail_line(problems, "%s: the tie-low cell drives no net" % prefix)
         for name, kind, master in members:
             kinds[master] += 1
+            if name in gates:
+                used.setdefault(prefix, (len(members), []))[1].append(kind)
+                check_used(name, master, pins[master], gates[name], tie_net, nets, pin_net, shown, problems)
+                continue
+            connected = False
             for pin, direction in sorted(pins[master].items()):
                 net = pin_net.get((name, pin))
                 if direction == "INPUT":
                     if net is None:
                         fail_line(problems, "%s/%s floats: it is on no net" % (name, pin))
                     elif net != tie_net:
+                        connected = True
                         fail_line(problems, "%s/%s is on %s, not on its group's tie net" % (name, pin, net))
                 elif direction == "OUTPUT":
                     if master.startswith("TIELO"):
                         continue
                     if net is not None and len(nets.get(net, [])) > 1:
+                        connected = True
                         fail_line(problems, "%s/%s drives %s: a spare output must stay open" % (name, pin, net))
                 else:
                     fail_line(problems, "%s/%s has direction %s" % (name, pin, direction))
+            if connected and gates:
+                fail_line(problems, "%s is connected like a used spare, but no ECO file names it" % name)
         if tie_net is not None:
             outsiders = [inst for inst, pin in nets[tie_net] if not inst.startswith(prefix + "_")]
             if outsiders:
@@ -296,6 +389,11 @@ def main():
     lines.append("spare_map: farthest register %.1f um from a group (reach %.1f um)" % (worst[0], reach))
     if start_line:
         lines.append(start_line)
+    used_cells = sum(len(used_kinds) for size, used_kinds in used.values())
+    lines.append("spare_map: %d of %d spares used (%s), %d free; groups and reach count used spares too"
+                 % (used_cells, total_cells, ", ".join(args.eco) or "no --eco", total_cells - used_cells))
+    for prefix, (size, used_kinds) in sorted(used.items()):
+        lines.append("spare_map: group %-26s used %2d of %d: %s" % (prefix, len(used_kinds), size, " ".join(sorted(used_kinds))))
     lines.append("spare_map: unit            groups  cells  area_um2  registers")
     for unit in sorted(unit_groups):
         lines.append("spare_map: %-16s %5d %6d %9.2f %10d" % (unit, len(unit_groups[unit]), cells_by_unit[unit],
@@ -310,6 +408,8 @@ def main():
     lines.append("FIGURE spare_cells %d" % total_cells)
     lines.append("FIGURE spare_area_um2 %.2f" % total_area)
     lines.append("FIGURE spare_reach_worst_um %.1f" % worst[0])
+    lines.append("FIGURE spare_used_cells %d" % used_cells)
+    lines.append("FIGURE spare_free_cells %d" % (total_cells - used_cells))
     for problem in problems:
         lines.append("spare_map: FAIL, %s" % problem)
     lines.append("spare_map: %s" % ("FAIL, %d problems" % len(problems) if problems else "pass"))
