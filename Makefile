@@ -11,6 +11,8 @@ DESIGN := design.json
 SDC := constraints/func.sdc
 SDC_FILES := constraints/func.sdc constraints/shift.sdc constraints/issue_engine.sdc
 SIGNOFF_CONFIG := signoff/issue_engine.toml
+# Release 1.2 is a metal-only ECO on release 1.1; empty for a base-layer layout
+METAL_ECO ?= eco/credit_overflow.eco
 # --record renews runs/signoff.csv from a whole run
 SIGNOFF_FLAGS ?=
 
@@ -146,16 +148,21 @@ ci:
 .PHONY: signoff-scripts
 signoff-scripts:
 	GATE_SIM=$(abspath $(GATE_SIM)) PNR_SHELL=$(PNR_SHELL) SIM_FOURSTATE="$(SIM_FOURSTATE)" RTL_FILES="$(RTL_FILES)" \
+	    SPARE_START_DEF=$(SPARE_START_DEF) SPARE_MAP_ECO=$(SPARE_MAP_ECO) \
 	    THREADS=$(THREADS) bash scripts/signoff_scripts.sh
 
 # Simulation, layout and protocol models
 include $(wildcard tb/tb.mk flow/flow.mk model/model.mk)
 include flow/handoff.mk
 include flow/release_1_0.mk
+include flow/release_1_1.mk
+ifneq ($(METAL_ECO),)
+include flow/metal_eco.mk
+endif
 
 # Whole sign-off: layout to GDS, the sign-off command on every check, then the project's scripts
 .PHONY: signoff
-signoff: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/8_final.rpt release-1.0
+signoff: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/8_final.rpt release-1.1
 	@mkdir -p build/signoff
 	@status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) 2>&1 | tee build/signoff/run.log || status=1; \

@@ -82,6 +82,8 @@ $(LAYOUT_DIR)/6_eco.odb: $(LAYOUT_DIR)/6_detail_route.odb $(LAYOUT_DIR)/6_detail
 $(LAYOUT_DIR)/7_fill.odb: $(LAYOUT_DIR)/6_eco.odb $(STAMP)/layout_fill.sha
 	$(call layout_stage,7_fill,fill)
 
+# Final layout of a base-layer release; a metal-only ECO makes it in flow/metal_eco.mk
+ifeq ($(METAL_ECO),)
 $(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/7_fill.odb flow/gds_merge.py
 	@test -n "$(KLAYOUT)" || { echo "layout: no KLAYOUT in tools/tools.mk for the GDS merge"; exit 1; }
 	@echo "layout: GDS"
@@ -92,6 +94,7 @@ $(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/7_fill.odb flow/gds_merge.py
 
 $(LAYOUT_DIR)/final.def: $(LAYOUT_DIR)/7_fill.odb $(LAYOUT_DIR)/final.gds $(STAMP)/layout_final.sha
 	$(call layout_stage,8_final,final)
+endif
 
 $(LAYOUT_DIR)/final.spef: $(LAYOUT_DIR)/final.def $(STAMP)/layout_extract.sha
 	$(call layout_extract,$(LAYOUT_DIR)/final.def,$@)
@@ -108,7 +111,7 @@ cts: $(LAYOUT_DIR)/4_clock_tree.odb
 route: $(LAYOUT_DIR)/6_detail_route.odb
 eco: $(LAYOUT_DIR)/6_eco.odb
 gds: $(LAYOUT_DIR)/final.gds
-layout: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/8_final.rpt
+layout: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/8_final.rpt
 
 # Floorplan and scan targets on the placed design
 LAYOUT_CHECK_DB ?= $(LAYOUT_DIR)/2_global_place.odb
@@ -171,26 +174,39 @@ equiv-place: $(LAYOUT_DIR)/2_global_place.v $(SYNTH_NETLIST)
 
 # Spare cell map: groups by unit and place, count and area; fails on a floating
 # spare input, a unit or fence without a group, or a register beyond the reach
+# and, with SPARE_MAP_ECO, checks the spares that metal-only ECO files use
 SPARE_MAP_DEF ?= $(LAYOUT_DIR)/final.def
+SPARE_START_DEF ?= $(LAYOUT_DIR)/3_spares.def
+SPARE_MAP_ECO ?=
 
 .PHONY: spare-map test-spare-map
 spare-map:
 	@test -f $(SPARE_MAP_DEF) || { echo "spare-map: no $(SPARE_MAP_DEF); lay the block out first"; exit 1; }
-	@python3 scripts/spare_map.py $(SPARE_MAP_DEF) --start $(LAYOUT_DIR)/3_spares.def --report $(LAYOUT_DIR)/spare_map.txt | \
-	    grep -vE '^spare_map: (spare_|group )'
+	@python3 scripts/spare_map.py $(SPARE_MAP_DEF) --start $(SPARE_START_DEF) $(addprefix --eco ,$(SPARE_MAP_ECO)) \
+	    --report $(LAYOUT_DIR)/spare_map.txt | grep -vE '^spare_map: (spare_|group +x_um)'
 
-# The map passes the good test layout and fails each spoiled one with its own message
-SPARE_CASES := float driven unit fence far name moved
+# The map passes the good test layout, and the used one with its ECO file, and
+# fails each spoiled one with its own message
+SPARE_CASES := float driven unit fence far name moved unlisted eco_float eco_mismatch
+SPARE_CASE_ECO := tests/cases/spares_eco.eco
 
 test-spare-map:
 	@python3 scripts/spare_map.py tests/cases/spares_good.def --reach 35 --start tests/cases/spares_good.def >/dev/null \
 	    || { echo "test-spare-map: FAIL, the map failed the good layout"; exit 1; }
 	@echo "test-spare-map: the good layout passes"
+	@python3 scripts/spare_map.py tests/cases/spares_used.def --reach 35 --start tests/cases/spares_good.def \
+	    --eco $(SPARE_CASE_ECO) >/dev/null \
+	    || { echo "test-spare-map: FAIL, the map failed the used layout with $(SPARE_CASE_ECO)"; exit 1; }
+	@echo "test-spare-map: the used layout passes with $(SPARE_CASE_ECO)"
+	@if python3 scripts/spare_map.py tests/cases/spares_used.def --reach 35 >/dev/null; then \
+	    echo "test-spare-map: FAIL, the map passed the used layout without an ECO file"; exit 1; fi
+	@echo "test-spare-map: the used layout fails without an ECO file, as it must"
 	@failed=0; \
 	for case in $(SPARE_CASES); do \
 	    log=$$(mktemp); \
 	    start=; [ $$case = moved ] && start="--start tests/cases/spares_good.def"; \
-	    if python3 scripts/spare_map.py tests/cases/spares_$$case.def --reach 35 $$start >$$log 2>&1; then \
+	    eco=; case $$case in unlisted|eco_*) eco="--eco $(SPARE_CASE_ECO)";; esac; \
+	    if python3 scripts/spare_map.py tests/cases/spares_$$case.def --reach 35 $$start $$eco >$$log 2>&1; then \
 	        echo "test-spare-map: FAIL, the map passed spares_$$case.def"; failed=1; \
 	    elif grep -qE -f tests/cases/spares_$$case.expected $$log; then \
 	        echo "test-spare-map: spares_$$case.def failed the map, as it must: $$(grep -E -f tests/cases/spares_$$case.expected $$log | head -1)"; \

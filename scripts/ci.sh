@@ -37,6 +37,7 @@ mkdir -p build/ci
 # Function: lock, design, bench, coverage and mutants
 step "sign-off function group" signoff_partial build/ci/function.log \
     --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
+step "mutants of the ERROR bit 7 lines" make --no-print-directory line-mutants
 step "four-state check after reset" make --no-print-directory xcheck
 step "queue depth proof" make --no-print-directory formal
 
@@ -53,8 +54,10 @@ step "floorplan and global placement" make --no-print-directory place
 step "floorplan and scan targets" make --no-print-directory check-floorplan
 step "floorplan check fails on a spoiled design" make --no-print-directory test-check-floorplan
 step "equivalence of the placed netlist" make --no-print-directory equiv-place
-step "spare stage and the spare map" bash -c "make --no-print-directory spares && make --no-print-directory spare-map SPARE_MAP_DEF=build/layout/3_spares.def"
+step "spare stage and the spare map" bash -c "make --no-print-directory spares && make --no-print-directory spare-map \
+    SPARE_MAP_DEF=build/layout/3_spares.def SPARE_START_DEF=build/layout/3_spares.def SPARE_MAP_ECO="
 step "spare map fails on spoiled layouts" make --no-print-directory test-spare-map
+step "ECO stage refuses spoiled ECO files" make --no-print-directory test-metal-eco ECO_TEST_START=build/layout/3_spares.def
 step "early sign-off on the placed design" signoff_partial build/ci/early.log \
     --early build/layout/2_global_place.def
 
