@@ -162,7 +162,7 @@ endif
 
 # Whole sign-off: layout to GDS, the sign-off command on every check, then the project's scripts
 .PHONY: signoff
-signoff: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/8_final.rpt release-1.1
+signoff: $(SYNTH_NETLIST) $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/8_final.rpt release-1.1
 	@mkdir -p build/signoff
 	@status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) 2>&1 | tee build/signoff/run.log || status=1; \

@@ -104,3 +104,9 @@ eco-nets: $(LAYOUT_DIR)/final.spef
 	@$(call ECO_NETS_RUN,$(LAYOUT_DIR),$(LAYOUT_DIR)/eco_all_nets.list,$(LAYOUT_DIR)/eco_nets_after.txt)
 	@echo "eco-nets: tapped nets in release 1.1"; cat $(LAYOUT_DIR)/eco_nets_before.txt
 	@echo "eco-nets: tapped and new nets after the ECO"; cat $(LAYOUT_DIR)/eco_nets_after.txt
+
+# Mask layers whose shapes differ from release 1.1's GDS, for the mask order
+.PHONY: mask-layers
+mask-layers: $(LAYOUT_DIR)/final.gds
+	@test -f $(RELEASE_1_1_LAYOUT)/final.gds || { echo "mask-layers: no $(RELEASE_1_1_LAYOUT)/final.gds"; exit 1; }
+	@python3 scripts/mask_layers.py $(RELEASE_1_1_LAYOUT)/final.gds $(LAYOUT_DIR)/final.gds | tee $(LAYOUT_DIR)/mask_layers.txt

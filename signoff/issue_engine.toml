@@ -65,11 +65,12 @@ names = ["ahb_htrans[0]"]
 reason = "HTRANS bit 0 tells SEQ from NONSEQ and IDLE from BUSY; the slave treats SEQ as NONSEQ and BUSY as IDLE, so it reads bit 1 alone"
 
 # Metal-only change on release 1.1: its final layout, rebuilt from its commit
-# by make release-1.1, is the start. Release 1.2 puts spare cells to use in
-# the wires and vias that the specification allows a metal-only change, so
-# the base layers are held with the ports, the pin shapes, their order on
-# each edge and the outline.
+# by make release-1.1, is the start. Release 1.2 puts spare cells to use with
+# signal wires on M2 to M7 and vias V1 to V6, as the specification allows a
+# metal-only change, so the base layers, the ports, the pin shapes, their
+# order on each edge and the outline are held, and so is every shape on the
+# layers that the change may not touch: M1, and M8 and M9 with their vias.
 [frozen]
 start = "build/release_1.1/build/layout/final.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
-layers = ["M2", "M3", "M4", "M5", "M6", "M7", "V1", "V2", "V3", "V4", "V5", "V6"]
+layers = ["M1", "V7", "M8", "V8", "M9"]
