@@ -142,10 +142,12 @@ picture: $(LAYOUT_PICTURE_DEF)
 	@QT_QPA_PLATFORM=offscreen MACRO_LEF_LIST=$(KIT_DIR)/macro_lef.txt PICTURE_DEF=$(LAYOUT_PICTURE_DEF) \
 	    PICTURE_PNG=$(LAYOUT_DIR)/$(TOP).png $(OPENROAD) scripts/picture.tcl 2>&1 | grep -E '^picture'
 
-# Floorplan picture: outline, macros, fences, cells coloured by unit and pins by neighbour
+# Floorplan picture: outline, macros, fences, cells coloured by unit and pins by neighbour,
+# and with PICTURE_NETS (a file of net names) those nets' wires in red
+PICTURE_NETS ?=
 .PHONY: floorplan-picture
 floorplan-picture: $(LAYOUT_PICTURE_DEF)
-	@python3 scripts/floorplan_picture.py $(LAYOUT_PICTURE_DEF) $(LAYOUT_DIR)/floorplan.png
+	@python3 scripts/floorplan_picture.py $(LAYOUT_PICTURE_DEF) $(LAYOUT_DIR)/floorplan.png $(if $(PICTURE_NETS),--nets $(PICTURE_NETS))
 
 # Views that the stages write beside their databases
 $(LAYOUT_DIR)/2_global_place.def: $(LAYOUT_DIR)/2_global_place.odb ;

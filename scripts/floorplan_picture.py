@@ -139,12 +139,39 @@ def write_png(path, width, height, pixels):
         handle.write(chunk(b"IEND", b""))
 
 
+def net_wires(path, wanted):
+    """Wire segments, in um, of the named nets, and the spare groups on them."""
+    text = open(path).read()
+    body = section(text, "NETS")
+    segments = []
+    reached = set()
+    for entry in body.split(";"):
+        words = entry.split()
+        if len(words) < 2 or words[0] != "-" or clean(words[1]) not in wanted:
+            continue
+        for group in re.findall(r"\(\s*(spare_.+?_\d{2})_\S+\s+\S+\s*\)", entry):
+            reached.add(group)
+        for statement in re.split(r"\bNEW\b|\+\s*ROUTED", entry)[1:]:
+            points = re.findall(r"\(\s*(\S+)\s+(\S+)(?:\s+\S+)?\s*\)", statement)
+            if "RECT" in statement or len(points) < 2:
+                continue
+            last = None
+            for px, py in points:
+                x = last[0] if px == "*" else int(px) / 1000.0
+                y = last[1] if py == "*" else int(py) / 1000.0
+                if last is not None:
+                    segments.append((last[0], last[1], x, y))
+                last = (x, y)
+    return segments, reached
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file", help="placed DEF")
     parser.add_argument("png", help="picture to write")
     parser.add_argument("--height", type=int, default=780, help="picture height in pixels")
     parser.add_argument("--rounds", type=int, default=6, help="rounds of unit propagation through nets")
+    parser.add_argument("--nets", help="file of nets, one a line, whose wires are drawn in red")
     args = parser.parse_args()
 
     # Read the cell sizes and the layout
@@ -236,6 +263,32 @@ def main():
                 put(column + dc, row + dr, (0, 0, 0) if max(abs(dr), abs(dc)) == 3 else (255, 255, 255))
     if groups:
         say(f"{len(groups)} spare groups marked")
+
+    # Draw the wires of the named nets, and ring in red the groups whose spares they reach
+    if args.nets:
+        with open(args.nets) as handle:
+            wanted = {clean(line.strip()) for line in handle if line.strip()}
+        segments, reached = net_wires(args.def_file, wanted)
+        for ax, ay, bx, by in segments:
+            steps = int(max(abs(bx - ax), abs(by - ay)) * scale) + 1
+            for k in range(steps + 1):
+                column = int((ax + (bx - ax) * k / steps - x0) * scale)
+                row = int((y1 - (ay + (by - ay) * k / steps)) * scale)
+                for dr in (0, 1):
+                    for dc in (0, 1):
+                        put(column + dc, row + dr, (220, 0, 0))
+        for group in reached:
+            points = groups.get(group, [])
+            if not points:
+                continue
+            gx = sum(p[0] for p in points) / len(points)
+            gy = sum(p[1] for p in points) / len(points)
+            column, row = int((gx - x0) * scale), int((y1 - gy) * scale)
+            for dr in range(-5, 6):
+                for dc in range(-5, 6):
+                    if max(abs(dr), abs(dc)) >= 4:
+                        put(column + dc, row + dr, (220, 0, 0))
+        say(f"{len(segments)} wire segments of {len(wanted)} nets drawn, {len(reached)} spare groups ringed")
 
     # Mark each pin with a short tick into the core, coloured by neighbour
     for name, x, y in pins:
