@@ -228,6 +228,22 @@ by their record in ``runs/``.
      - minor
      - The table gives the measured intervals and credits held.
      - ``make credit_sweep``
+   * - DR-23
+     - A second result for an issued table that arrives before the first
+       one's action word has left passes every check. Both action words
+       leave, the free-credit count stops at 131 one above the true count,
+       more than 131 matches can be in flight, and a real result can be
+       dropped with no sticky bit that explains the hang. The interface's
+       list of uncaught breaches names this case, and ``test=stray`` fails
+       on release 1.1's RTL once it reads the bit.
+     - serious
+     - An RTL change after RTL freeze, for that reason: ``ERROR`` bit 7
+       ``credit_overflow`` sets when a credit returns to a count of 131.
+       Release 1.2 makes it in metal alone on release 1.1's spare cells
+       (specification, "Credit overflow check" and "ECO plan for release
+       1.2").
+     - ``test=stray``, ``test=latency``, ``test=core_reset``,
+       ``test=ahb_reset``, ``make line-mutants``, ``make model``
 
 Every bench run named above passes on the RTL and on the synthesized and
 routed netlists of release 1.0 (layout J, sign-off's ``bench`` and

@@ -325,6 +325,58 @@ budgets needs no change. A chip that was closed against release 1.0's own
 arcs with less margin than 125 ps must be timed again with release 1.1's
 models before it takes release 1.1.
 
+Release 1.2, a metal-only change
+--------------------------------
+
+Release 1.2 adds ``ERROR`` bit 7, ``credit_overflow`` (:doc:`interface`,
+"Checks on the neighbours"), in the metal layers alone, on release 1.1's
+spare cells. Every cell of release 1.1 stands in the same place with the
+same master and orientation. The outline, ports, pin shapes, pin order and
+supply straps are release 1.1's, and so is the abstract. Sign-off's
+``frozen`` check holds all of these, and the base layers, to release 1.1's
+final layout, which ``make release-1.1`` rebuilds from its commit
+(``2e69aea``) and compares byte for byte. Software that reads ``ERROR``
+sees bit 7. Software written for release 1.1 that writes ``0xFF`` to clear
+the register now clears bit 7 too, and one that writes ``0x7F`` leaves it.
+
+Mask layers
+~~~~~~~~~~~
+
+The GDS of release 1.2 differs from release 1.1's on these layers only, the
+drawing datatype of each (``make mask-layers``, which XORs every layer of
+the two files). Every other layer, the base layers, M1, V7, M8, V8, M9 and
+every pin and label datatype among them, is unchanged, so a mask order
+for release 1.2 renews these twelve masks and no other.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Layer
+     - GDS layer
+     - What changed
+   * - M2, M3
+     - 20/0, 30/0
+     - Signal wires of the 22 changed nets
+   * - M4, M5, M6, M7
+     - 40/0, 50/0, 60/0, 70/0
+     - Signal wires of the changed nets
+   * - V1
+     - 21/0
+     - Vias onto the pins of the used spares and of the tapped nets' loads
+   * - V2, V3, V4, V5, V6
+     - 25/0, 35/0, 45/0, 55/0, 65/0
+     - Vias of the changed nets
+
+Port arcs against release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The change touches no port path and no leaf of a port register, so the
+timing models must keep release 1.1's port arcs within 2 ps at every corner,
+as the ECO plan states (:ref:`spec-eco-plan`). ``make check-handoff`` holds
+them to ``runs/release_1.1_port_arcs.csv``, read from release 1.1's views.
+A chip that takes release 1.1 takes release 1.2 without timing again.
+
 Spare cells
 -----------
 
