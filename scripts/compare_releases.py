@@ -77,6 +77,7 @@ def main():
     row("Placed cells (sign-off, fill aside)", fig(old, "placed_cells"), fig(new, "placed_cells"), "", 0)
     row("Spare cells", old_checks.get("spare_cells", 0.0), new_checks.get("spare_cells"), "", 0)
     row("Spare cell area", old_checks.get("spare_area_um2", 0.0), new_checks.get("spare_area_um2"), "um2", 1)
+    row("Spare cells in use", old_checks.get("spare_used_cells", 0.0), new_checks.get("spare_used_cells", 0.0), "", 0)
     row("Cell area", fig(old, "cell_area_um2"), fig(new, "cell_area_um2"), "um2", 0)
     row("Utilization", fig(old, "utilisation_pct"), fig(new, "utilisation_pct"), "%", 2)
     for kind in ("setup", "hold"):
