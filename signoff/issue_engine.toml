@@ -53,10 +53,11 @@ scheme = "qualified"
 from = ["u_ahb_slave.cmd_write_q*", "u_ahb_slave.cmd_addr_q*", "u_ahb_slave.cmd_wdata_q*", "u_prog_loader.rsp_rdata_q*", "u_prog_loader.rsp_error_q*"]
 reason = "command and response are held stable from before the request rises until the acknowledge falls"
 
-# The committed feed points follow the layout's grid
+# The committed feed points follow the layout's grid, which is release 1.1's:
+# the metal-only change draws no supply shape
 [[rebuilt]]
 committed = "signoff/power_sources.toml"
-built = "build/layout/power_sources.toml"
+built = "build/release_1.1/build/layout/power_sources.toml"
 
 # Inputs that the engine does not read
 [[allow]]
