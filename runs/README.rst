@@ -231,6 +231,42 @@ area, with the core at 44,125 um2 since the outline was frozen.
      - 0.05%
      - pass
      - 11,709
+   * - Layout L1, ``release_1_2.rst``
+     - 9cfac3a
+     - metal-only ECO on release 1.1 in the development build; whole sign-off failed ``frozen`` with M2 to M7 held and was stopped before its timing checks ended; ``frozen`` alone passed with M8, M9 and their vias held; hand-off views
+     - +64.2 (flow)
+     - 0
+     - +12.5 (flow)
+     - 0.05%
+     - pass
+     - 11,709
+   * - Layout L0, ``release_1_2.rst``
+     - b48d2ce
+     - clean checkout, release 1.1 rebuilt, metal-only ECO to GDS, whole sign-off (FAIL: ``rebuilt`` read the feed points from the ECO's folder), project scripts, hand-off views
+     - +64.2
+     - 0
+     - +12.5
+     - 0.05%
+     - pass
+     - 11,709
+   * - Layout L, ``release_1_2.rst``
+     - 37b9abf
+     - clean checkout, release 1.1 rebuilt, metal-only ECO to GDS, whole sign-off with ``--record`` (PASS), project scripts, hand-off views; the release run was cut off by a machine shutdown
+     - +64.2
+     - 0
+     - +12.5
+     - 0.05%
+     - pass
+     - 11,709
+   * - Layout L2, ``release_1_2.rst``
+     - 0a42884
+     - clean checkout of L's build inputs, as L: whole sign-off with ``--record`` (PASS, ``signoff.csv`` equal to L's), project scripts, release run (SIGNOFF PASS, 31 passed), hand-off views
+     - +64.2
+     - 0
+     - +12.5
+     - 0.05%
+     - pass
+     - 11,709
 
 From layout J on, the overflow column gives the area of the gcells that the
 global router's congestion report lists after its last repair, as a share of
