@@ -17,14 +17,22 @@ STAGES = [
     ("1_floorplan", "odb"),
     ("2_global_place", "def"),
     ("3_detail_place", "def"),
+    ("3_spares", "def"),
     ("4_clock_tree", "odb"),
     ("5_global_route", "odb"),
     ("6_detail_route", "def"),
     ("6_eco", "odb"),
     ("final", "def"),
 ]
+# Builds from before the spare cell plan have no spares stage
+OPTIONAL_STAGES = {"3_spares"}
 CLOCK_PINS = {"CLK", "clk"}
 BUFFER = re.compile(r"^(BUF|HB)")
+SEQUENTIAL = re.compile(r"^(SDF|DFF|DHL|DLL|ICG|ASYNC)")
+COARSE_GATE = re.compile(r"[./]u_icg$")
+HOLD_CLASSES = ["scan links", "macro input pins", "port paths", "reset wires", "core paths"]
+CLOCK_CLASSES = ["above the coarse gates", "below the coarse gates", "below other gates only",
+                 "macro clock buffers", "fabric_clk"]
 
 
 def stage_cells(build, stage, kind, out):
@@ -116,6 +124,95 @@ def first_endpoint(netlist, inst):
     return ("none", "-")
 
 
+def reset_cone(netlist):
+    """Nets in the combinational fan-out of the reset synchronizer's registers."""
+    sources = [inst for inst, master in netlist.masters.items()
+               if inst.startswith("u_reset_sync.") and SEQUENTIAL.match(master)]
+    if not sources:
+        raise RuntimeError("no register named u_reset_sync.* in the final netlist")
+    pending = [net for inst in sources for net in netlist.output_nets(inst)]
+    nets = set()
+    while pending:
+        net = pending.pop()
+        if net in nets:
+            continue
+        nets.add(net)
+        for load, _pin in netlist.loads.get(net, []):
+            master = netlist.masters.get(load, "")
+            if SEQUENTIAL.match(master) or is_macro(master):
+                continue
+            pending.extend(netlist.output_nets(load))
+    return nets
+
+
+def hold_class(name, netlist, reset_nets):
+    """Class of one hold buffer, from the pins that it reaches and the wire that it sits on."""
+    pins, _ = sinks_through_buffers(netlist, name)
+    kinds = {pin for _, pin, _ in pins}
+    if kinds == {"SI"}:
+        return "scan links"
+    if any(is_macro(master) for _, _, master in pins):
+        return "macro input pins"
+    source, _ = source_through_buffers(netlist, name, "A")
+    if "port" in kinds or source[0] == "port":
+        return "port paths"
+    if netlist.net_of(name, "A") in reset_nets:
+        return "reset wires"
+    return "core paths"
+
+
+def clock_root(netlist, inst):
+    """Clock port above a clock cell, and the gates passed on the way up."""
+    gates = []
+    net = netlist.net_of(inst, "A")
+    for _ in range(100):
+        driver = netlist.driver.get(net)
+        if driver is None:
+            return net, gates
+        cell, _pin = driver
+        master = netlist.masters[cell]
+        if master.startswith("ICG"):
+            gates.append(cell)
+            net = netlist.net_of(cell, "CLK")
+        elif master.startswith(("BUF", "INV", "HB")):
+            net = netlist.net_of(cell, "A")
+        else:
+            return None, gates
+    return None, gates
+
+
+def clock_class(name, netlist):
+    root, gates = clock_root(netlist, name)
+    if root == "fabric_clk":
+        return "fabric_clk"
+    if root != "core_clk":
+        return None
+    if name.startswith("clock_macro_buffer_"):
+        return "macro clock buffers"
+    pins, _ = sinks_through_buffers(netlist, name)
+    if pins and all(is_macro(master) for _, _, master in pins):
+        return "macro clock buffers"
+    if any(COARSE_GATE.search(gate) for gate in gates):
+        return "below the coarse gates"
+    if gates:
+        return "below other gates only"
+    return "above the coarse gates"
+
+
+def gate_depth(netlist, gate):
+    """Cells between a clock gate's clock pin and the clock port."""
+    depth = 0
+    net = netlist.net_of(gate, "CLK")
+    while depth < 100:
+        driver = netlist.driver.get(net)
+        if driver is None:
+            return depth, net
+        depth += 1
+        cell, _pin = driver
+        net = netlist.net_of(cell, "CLK" if netlist.masters[cell].startswith("ICG") else "A")
+    return None, net
+
+
 def classify(name, master, born, netlist):
     """Cause of one new cell, from its name, the stage that made it and its nets."""
     if master.startswith("TIE"):
@@ -133,6 +230,8 @@ def classify(name, master, born, netlist):
         return "clock tree buffers and inverters"
     if name.startswith("port_buffer_"):
         return "port buffers"
+    if name.startswith("spare_"):
+        return "spare cells"
     if name.startswith(("scan_enable_leaf_", "scan_enable_branch_")):
         return "scan-enable tree"
     pins, _ = sinks_through_buffers(netlist, name)
@@ -207,11 +306,16 @@ def main():
             for match in re.finditer(r"^\s*output\s+(?:\[[^\]]*\]\s*)?([^;]+);", handle.read(), re.M):
                 netlist.port_nets.update(plain(name) for name in match.group(1).split(","))
         stages = {}
-        for stage, kind in STAGES:
+        for stage, kind in list(STAGES):
+            if stage in OPTIONAL_STAGES and not os.path.isfile(os.path.join(build, f"{stage}.{kind}")):
+                print(f"cell_growth: no {stage}.{kind}, stage skipped", flush=True)
+                STAGES.remove((stage, kind))
+                continue
             print(f"cell_growth: listing {stage}.{kind}", flush=True)
             stages[stage] = stage_cells(build, stage, kind, arguments.out)
         placement = def_components(os.path.join(build, "final.def"))
         units = def_units(os.path.join(build, "final.def"))
+        reset_nets = reset_cone(netlist)
     except (OSError, RuntimeError, subprocess.TimeoutExpired) as error:
         print(f"cell_growth: {error}")
         print("FAIL")
@@ -259,7 +363,7 @@ def main():
     print(f"\n{'cause':<34} {'added':>7} {'removed':>8} {'net':>7} {'share':>7}")
     order = ["hold, scan links", "hold, scan input to chain head", "hold, core paths", "hold, to output ports",
              "clock tree buffers and inverters", "setup repair", "electrical repair", "scan-enable tree",
-             "port buffers", "tie cells", "unclassified"]
+             "port buffers", "spare cells", "tie cells", "unclassified"]
     total = 0
     for cause in order:
         net = added[cause] - removals[cause]
@@ -296,6 +400,83 @@ def main():
         print(f"  {unit:<28} {pin:<12} {count:>6}")
     unclassified = sorted(name for name, cause in causes.items() if cause == "unclassified")
     print(f"Unclassified cells: {len(unclassified)}" + (": " + ", ".join(unclassified[:40]) if unclassified else ""))
+
+    # Sort the hold buffers by the path that they serve
+    holds = [name for name, cause in causes.items() if cause.startswith("hold")]
+    hold_classes = {name: hold_class(name, netlist, reset_nets) for name in holds}
+    print(f"\nHold buffers by class ({len(holds)}; reset wires are buffers whose input net lies in the "
+          f"combinational fan-out of u_reset_sync.*, {len(reset_nets)} nets)")
+    stage_names = [stage for stage, _ in STAGES]
+    print(f"  {'class':<20} {'count':>6} {'pins':>6}  by stage")
+    for kind in HOLD_CLASSES:
+        members = [name for name in holds if hold_classes[name] == kind]
+        stages_seen = Counter(born.get(name, "?") for name in members)
+        pins = set()
+        for name in members:
+            pins.update((load, pin) for load, pin, _ in sinks_through_buffers(netlist, name)[0])
+        print(f"  {kind:<20} {len(members):>6} {len(pins):>6}  " +
+              ", ".join(f"{stage} {stages_seen[stage]}" for stage in stage_names if stages_seen[stage]))
+        print(f"FIGURE hold_{kind.replace(' ', '_')} {len(members)}")
+        print(f"FIGURE hold_{kind.replace(' ', '_')}_pins {len(pins)}")
+        for stage in stage_names:
+            if stages_seen[stage]:
+                print(f"FIGURE hold_{kind.replace(' ', '_')}_{stage} {stages_seen[stage]}")
+
+    # Sort the repair buffers by kind and stage
+    print("\nRepair cells by kind and stage (added, before removals)")
+    for kind in ("electrical repair", "setup repair"):
+        members = [name for name, cause in causes.items() if cause == kind]
+        prefixes = Counter(re.sub(r"\d+$", "", name) for name in members)
+        stages_seen = Counter(born.get(name, "?") for name in members)
+        print(f"  {kind:<20} {len(members):>6}  " +
+              ", ".join(f"{stage} {stages_seen[stage]}" for stage in stage_names if stages_seen[stage]) +
+              "; names " + ", ".join(f"{prefix}* {count}" for prefix, count in prefixes.most_common(4)))
+
+    # Sort the clock tree cells by their place in the tree
+    clocks = [name for name, cause in causes.items() if cause == "clock tree buffers and inverters"]
+    clock_classes = {name: clock_class(name, netlist) for name in clocks}
+    lost = sorted(name for name, kind in clock_classes.items() if kind is None)
+    print(f"\nClock tree cells by place ({len(clocks)})")
+    for kind in CLOCK_CLASSES:
+        count = sum(1 for value in clock_classes.values() if value == kind)
+        print(f"  {kind:<24} {count:>6}")
+        print(f"FIGURE clock_{kind.replace(' ', '_')} {count}")
+    trunk = [name for name, kind in clock_classes.items() if kind == "above the coarse gates"]
+    gate_only = 0
+    for name in trunk:
+        pins, _ = sinks_through_buffers(netlist, name)
+        if pins and all(COARSE_GATE.search(load) for load, _, _ in pins):
+            gate_only += 1
+    print(f"  trunk cells that reach coarse gates only: {gate_only}")
+    print(f"FIGURE clock_trunk_to_coarse_gates_only {gate_only}")
+    per_gate = Counter()
+    for name, kind in clock_classes.items():
+        if kind in ("below the coarse gates", "below other gates only"):
+            _, gates_above = clock_root(netlist, name)
+            per_gate[gates_above[0]] += 1
+    all_gates = [name for name, master in netlist.masters.items()
+                 if master.startswith("ICG") and not name.startswith("spare_")]
+    sizes = Counter(min(count, 4) for count in per_gate.values())
+    print(f"  gated subtrees: {len(per_gate)} of {len(all_gates)} clock gates drive tree cells of their own; "
+          "cells per gate " + ", ".join(f"{k if k < 4 else '4+'}: {sizes[k]}" for k in sorted(sizes)))
+    print(f"FIGURE clock_gates_with_subtree {len(per_gate)}")
+
+    # List each coarse gate with its depth below the port
+    gates = sorted(name for name, master in netlist.masters.items()
+                   if COARSE_GATE.search(name) and master.startswith("ICG"))
+    depths = Counter()
+    print(f"\nCoarse gates ({len(gates)}), cells between the clock port and the gate")
+    for gate in gates:
+        depth, root = gate_depth(netlist, gate)
+        depths[depth] += 1
+        print(f"  {gate:<44} {netlist.masters[gate]:<20} depth {depth} from {root}")
+    print("  " + ", ".join(f"{count} at depth {depth}" for depth, count in sorted(depths.items(), key=str)))
+    for depth, count in sorted(depths.items(), key=str):
+        print(f"FIGURE coarse_gates_depth_{depth} {count}")
+    if lost or None in depths:
+        print(f"cell_growth: clock cells with no clock port above them: {', '.join(lost[:20])}")
+        print("FAIL")
+        return 1
 
     # Measure the scan links and where the hold buffers sit on them
     arrivals = read_arrivals(arguments.arrivals) if arguments.arrivals else {}
