@@ -6,8 +6,8 @@ load_stage 2_global_place
 
 set block [ord::get_db_block]
 
-# Put a buffer between each port and its logic where synthesis left none,
-# beside the port, and keep it through the repairs
+# Put a buffer between each port and its logic, beside the port, and keep
+# it through the repairs
 proc new_port_buffer {block bterm index} {
     set name [$bterm getName]
     set net [$bterm getNet]
@@ -37,21 +37,23 @@ proc new_port_buffer {block bterm index} {
     return $buffer
 }
 
+# A buffer that placement's repair left on a port does not count, because
+# a later repair may take it out, as one did on pd_admit_valid.
 set port_buffers {}
 foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
     if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL" || [$bterm getName] in {core_clk fabric_clk}} {
         continue
     }
-    set bare 0
+    set logic 0
     foreach iterm [$net getITerms] {
         set is_driver [$iterm isOutputSignal]
         set is_input_side [expr {[$bterm getIoType] eq "INPUT"}]
-        if {$is_driver != $is_input_side && ![regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
-            set bare 1
+        if {$is_driver != $is_input_side} {
+            set logic 1
         }
     }
-    if {$bare} {
+    if {$logic} {
         lappend port_buffers [new_port_buffer $block $bterm [llength $port_buffers]]
     }
 }

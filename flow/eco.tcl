@@ -67,6 +67,63 @@ foreach inst [$block getInsts] {
     }
 }
 puts "6_eco: $swapped clock gates of the east strip moved to LVT"
+
+# Move the clock gates ahead of any other late port register to LVT
+# A fine gate with a tree of its own below it can still clock a port
+# register more than 40 ps after the mean, in any unit. Each RVT gate on
+# such a register's clock path takes the LVT cell of the same footprint.
+set ::clock_tree_built 1
+set all {}
+foreach pin [get_pins -hierarchical */CLK] {
+    set name [get_full_name $pin]
+    if {![string match clockgate* $name] && ![string match *u_icg/* $name]
+            && "core_clk" in [lmap found [get_property $pin clocks] {get_full_name $found}]} {
+        lappend all [list $name [get_property $pin arrival_max_rise]]
+    }
+}
+set mean [mean_of $all]
+set late_swapped 0
+foreach arrival [port_register_arrivals core_clk] {
+    lassign $arrival name value
+    if {$value - $mean <= $port_gate_limit} {
+        continue
+    }
+    set net [[[$block findInst $name] findITerm CLK] getNet]
+    while {[llength [$net getBTerms]] == 0} {
+        set driver [[net_driver $net] getInst]
+        set master_name [[$driver getMaster] getName]
+        if {[regexp {^ICGx[0-9]+_ASAP7_75t_R$} $master_name] && ![string match spare_* [$driver getName]]} {
+            $driver swapMaster [[ord::get_db] findMaster [string map {_R _L} $master_name]]
+            incr late_swapped
+        }
+        set input [$driver findITerm A]
+        if {$input eq "NULL"} {
+            set input [$driver findITerm CLK]
+        }
+        set net [$input getNet]
+    }
+}
+puts "6_eco: $late_swapped clock gates ahead of late port registers moved to LVT"
+
+# Move a port register that is still late to the input of its leaf buffer
+# It stays behind the same gates, one buffer earlier, and adds one pin to
+# the net above.
+set pulled 0
+foreach arrival [port_register_arrivals core_clk] {
+    lassign $arrival name value
+    if {$value - $mean <= $port_gate_limit} {
+        continue
+    }
+    set clock [[$block findInst $name] findITerm CLK]
+    set driver [[net_driver [$clock getNet]] getInst]
+    if {![string match BUF* [[$driver getMaster] getName]]} {
+        continue
+    }
+    $clock disconnect
+    $clock connect [[$driver findITerm A] getNet]
+    incr pulled
+}
+puts "6_eco: $pulled late port registers moved one buffer up their branch"
 report_port_skew 6_eco_swapped
 
 remove_fillers
@@ -92,13 +149,21 @@ unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports scan_en]
 
+# Hold the freed buffers again, before timing repair can take one out
+foreach name $held {
+    if {[$block findInst $name] ne "NULL"} {
+        set_dont_touch $name
+    }
+}
+
 # Repair setup and functional hold
-# Hold takes a margin of 3 ps, for the wires of the new buffers, which the
-# extraction read here does not hold.
+# Hold takes a margin of 6 ps, 5 ps for sign-off's aim and 1 ps for the
+# wires of the new buffers, which the extraction read here does not hold.
 repair_timing -setup -setup_margin 5
 # Keep 30 ps of setup through the hold repair, because the crossbar inputs
 # have the least room and buffers on their port paths cost it.
-repair_timing -hold -hold_margin 3 -setup_margin 30
+unset_dont_use $hold_delay_cells
+repair_timing -hold -hold_margin 6 -setup_margin 30
 
 # Repair shift hold
 # The functional constraints cut hold from scan_in and to scan_out. Those
@@ -113,15 +178,16 @@ unset_path_exceptions -setup -from [get_ports {scan_in[*]}]
 unset_path_exceptions -setup -to [get_ports {scan_out[*]}]
 unset_case_analysis [get_ports scan_en]
 read_sdc [file join [file dirname $::env(SDC_FILE)] shift.sdc]
-repair_timing -hold -hold_margin 3
+repair_timing -hold -hold_margin 6
+
+# Repair the slew of the new hold cells, then their hold once more
+# A delay cell at the end of a long wire left 455 ps of slew at SS, over the
+# 320 ps limit, in a trial layout.
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -hold -hold_margin 6
+set_dont_use $hold_delay_cells
 report_stage 6_eco_shift
 
-# Hold the freed buffers again
-foreach name $held {
-    if {[$block findInst $name] ne "NULL"} {
-        set_dont_touch $name
-    }
-}
 
 # Legalize new and resized cells only
 set locked {}

@@ -17,7 +17,7 @@ define layout_stage
 endef
 
 # Stage inputs, by content
-FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/macro_place.tcl flow/pin_place.tcl flow/tap_cells.tcl flow/power_grid.tcl flow/scan_swap.tcl
+FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/macro_place.tcl flow/pin_place.tcl flow/pins.txt flow/tap_cells.tcl flow/power_grid.tcl flow/scan_swap.tcl
 GLOBAL_PLACE_SCRIPTS := flow/global_place.tcl flow/scan_stitch.tcl flow/scan_procs.tcl flow/place_checks.tcl
 SPARE_SCRIPTS := flow/spares.tcl flow/spare_plan.tcl
 CLOCK_TREE_SCRIPTS := flow/clock_tree.tcl flow/scan_restitch.tcl flow/scan_procs.tcl
@@ -228,3 +228,18 @@ spare-leakage:
 	@SPARE_LIBS="$(SS_CELL_LIBS) $$(grep -E 'fakeram(7_64x256|_256x128)\.lib' $(KIT_DIR)/macro_lib.txt | tr '\n' ' ')" \
 	    SPARE_NETLIST=$(SPARE_LEAKAGE_NETLIST) $(STA) scripts/spare_leakage.tcl 2>&1 | tee $(LAYOUT_DIR)/spare_leakage.log | grep -E '^(spare_leakage|FIGURE)'
 	@grep -q '^FIGURE spare_leakage_uw' $(LAYOUT_DIR)/spare_leakage.log
+
+# Coarse gate enables at their own clock arrival, and the check failing on a
+# clock too fast for any enable
+.PHONY: gate-enables test-gate-enables
+gate-enables:
+	@python3 scripts/gate_enables.py $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.spef $(LAYOUT_SDC) --out build/checks/gate_enables
+
+test-gate-enables:
+	@if python3 scripts/gate_enables.py $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.spef tests/cases/gate_enables_tight.sdc \
+	        --out build/checks/gate_enables_tight >build/checks/gate_enables_tight.log 2>&1; then \
+	    echo "test-gate-enables: FAIL, the check passed a 150 ps clock"; exit 1; \
+	fi
+	@grep -m1 'an enable misses setup' build/checks/gate_enables_tight.log \
+	    || { echo "test-gate-enables: FAIL, the check failed for another reason"; tail -5 build/checks/gate_enables_tight.log; exit 1; }
+	@echo "test-gate-enables: the check failed on a 150 ps clock, as it must"

@@ -10,11 +10,7 @@ set block [ord::get_db_block]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $repair_dont_use
 
-# Place once without the pins, then place the pins beside their logic
-global_placement -skip_io -density $place_density
-place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical -min_distance 2 -min_distance_in_tracks
-
-# Place again with timing
+# Place with timing, against the pins of the floorplan
 global_placement -timing_driven -routability_driven -density $place_density
 
 # Stitch the scan chains by location

@@ -6,7 +6,7 @@ set layout_dir $::env(LAYOUT_DIR)
 set_thread_count $thread_count
 
 # Read technology, cells and macros
-proc read_libraries {} {
+proc read_libraries {{corners {slow fast}}} {
     global platform_dir
     read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
     foreach vt {R L SL} {
@@ -18,9 +18,12 @@ proc read_libraries {} {
     }
 
     # Slow corner for setup, fast corner for hold
-    define_corners slow fast
+    define_corners {*}$corners
     set macro_libs [split [string trim [read_file $::env(MACRO_LIB_LIST)]] "\n"]
     foreach {corner tag} {slow SS fast FF} {
+        if {$corner ni $corners} {
+            continue
+        }
         foreach vt {RVT LVT SLVT} {
             foreach group {AO OA SIMPLE} {
                 read_liberty -corner $corner $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${tag}_nldm_211120.lib.gz
@@ -125,6 +128,16 @@ proc report_stage {name} {
     set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
     puts [format "%s: worst setup slack %.1f ps, worst hold slack %.1f ps" $name $setup $hold]
     report_design_area
+}
+
+# The pin that drives a net, or NULL
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
 }
 
 # Find the macros of one master

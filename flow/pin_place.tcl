@@ -1,43 +1,35 @@
 # Pin placement
 
-proc port_names {patterns} {
-    set names {}
-    foreach pattern $patterns {
-        foreach port [get_ports $pattern] {
-            lappend names [get_full_name $port]
-        }
+# Place every signal pin where release 1.2 has it
+# The chip's 48 places meet the block at these pins, so a base-layer release
+# takes each pin's layer and shape from the table, which holds release 1.2's
+# (and so release 1.0's) pins. The region placement by neighbour that made
+# them first is described in the specification's floorplan.
+set pin_block [ord::get_db_block]
+set pin_tech [[ord::get_db] getTech]
+set placed 0
+foreach line [split [string trim [read_file $pin_table_file]] "\n"] {
+    if {[string index $line 0] eq "#"} {
+        continue
     }
-    if {[llength $names] == 0} {
-        error "pin_place: no port matches $patterns"
+    lassign $line name layer_name x0 y0 x1 y1
+    set bterm [$pin_block findBTerm $name]
+    if {$bterm eq "NULL"} {
+        error "pin_place: the table names $name, which the netlist lacks"
     }
-    return $names
+    foreach bpin [$bterm getBPins] {
+        odb::dbBPin_destroy $bpin
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [$pin_tech findLayer $layer_name] $x0 $y0 $x1 $y1
+    $bpin setPlacementStatus PLACED
+    incr placed
 }
 
-proc edge_span {low high} {
-    return [format "%.3f-%.3f" $low $high]
+# Fail on a signal port that the table leaves out
+foreach bterm [$pin_block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND} && [llength [$bterm getBPins]] == 0} {
+        error "pin_place: [$bterm getName] is not in $pin_table_file"
+    }
 }
-
-# Action words leave beside the array, on the north part of the east edge
-set array_south [lindex $array_box 1]
-set_io_pin_constraint -region right:[edge_span $array_south $core_y1] \
-    -pin_names [port_names {dp_action_*}]
-
-# Match requests, completions, admissions and retirements south of them
-set_io_pin_constraint -region right:[edge_span $core_y0 [expr {$array_south - 2.0}]] \
-    -pin_names [port_names {dp_match* dp_done_* dp_admit_* dp_retire_*}]
-
-# Crossbar results on the north edge, west of the array
-set_io_pin_constraint -region top:[edge_span $core_x0 [expr {[lindex $array_box 0] - 2.0}]] \
-    -pin_names [port_names {mx_*}]
-
-# Distributor, program port and fabric clock on the west edge, above the
-# descriptor copies
-set_io_pin_constraint -region left:[edge_span [expr {$descriptor_top + 2.0}] $core_y1] \
-    -pin_names [port_names {pd_* ahb_* fabric_clk}]
-
-# Core clock, core reset and scan on the south edge
-set_io_pin_constraint -region bottom:* \
-    -pin_names [port_names {core_clk core_rst_n scan_*}]
-
-# Place them on the layers of each edge
-place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical -min_distance 2 -min_distance_in_tracks
+puts "pin_place: $placed pins from $pin_table_file"

@@ -140,9 +140,53 @@ proc order_within {flops from_x from_y to_x to_y} {
     return $ordered
 }
 
+# A fine gate that is a leaf of the tree belongs to the leaf net above it,
+# since the gates on one leaf net open at the same time
 proc leaf_of {inst} {
-    return [[[$inst findITerm CLK] getNet] getName]
+    set net [[$inst findITerm CLK] getNet]
+    foreach iterm [$net getITerms] {
+        set driver [$iterm getInst]
+        if {[$iterm isOutputSignal] && [string match ICG* [[$driver getMaster] getName]]
+                && ![regexp {[./]u_icg$} [$driver getName]]} {
+            return [[[$driver findITerm CLK] getNet] getName]
+        }
+    }
+    return [$net getName]
 }
+
+# The coarse gate above a flop, or free for the free-running clock
+proc domain_of {inst} {
+    global domain_cache
+    set leaf [leaf_of $inst]
+    if {[dict exists $domain_cache $leaf]} {
+        return [dict get $domain_cache $leaf]
+    }
+    set domain free
+    set net [[$inst findITerm CLK] getNet]
+    for {set depth 0} {$depth < 40} {incr depth} {
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "NULL"} {
+            break
+        }
+        if {[regexp {[./]u_icg$} [$driver getName]]} {
+            set domain [$driver getName]
+            break
+        }
+        set input [$driver findITerm A]
+        if {$input eq "NULL"} {
+            set input [$driver findITerm CLK]
+        }
+        set net [$input getNet]
+    }
+    dict set domain_cache $leaf $domain
+    return $domain
+}
+set domain_cache [dict create]
 
 proc count_crossings {chain} {
     set crossings 0
@@ -175,14 +219,26 @@ for {set index 0} {$index < $chain_count} {incr index} {
         error "scan_restitch: $port is not reached from the tail [$tail getName]"
     }
 
-    # Group the chain's flops by the leaf net on their clock pins
+    # Group the chain's flops by coarse gate and by the leaf net on their clock pins
+    # A link between two coarse gates sees the skew between their subtrees in
+    # shift, where every gate is open, and took nine in ten of the scan hold
+    # buffers. Each gate's flops are therefore stitched together.
     set groups [dict create]
+    set domains [dict create]
     foreach inst $chain {
         dict lappend groups [leaf_of $inst] $inst
+        dict lappend domains [domain_of $inst] $inst
+    }
+    set keyed {}
+    foreach domain_item [order_groups $domains $restitch_band] {
+        set domain_groups [dict create]
+        foreach inst [dict get $domains [lindex $domain_item 2]] {
+            dict lappend domain_groups [leaf_of $inst] $inst
+        }
+        lappend keyed {*}[order_groups $domain_groups $restitch_band]
     }
 
     # Walk the leaves in order, each leaf's flops from the last leaf towards the next
-    set keyed [order_groups $groups $restitch_band]
     lassign [[lindex $chain 0] getLocation] from_x from_y
     set order {}
     for {set k 0} {$k < [llength $keyed]} {incr k} {
@@ -224,7 +280,7 @@ for {set index 0} {$index < $chain_count} {incr index} {
     $out_load connect $previous
     incr crossings_before [count_crossings $chain]
     incr crossings_after [count_crossings $order]
-    puts [format "scan_restitch: chain %d, %d flops on %d leaves, %d leaf crossings before and %d after" \
-        $index $length [dict size $groups] [count_crossings $chain] [count_crossings $order]]
+    puts [format "scan_restitch: chain %d, %d flops on %d leaves under %d gates, %d leaf crossings before and %d after" \
+        $index $length [dict size $groups] [dict size $domains] [count_crossings $chain] [count_crossings $order]]
 }
 puts "scan_restitch: $crossings_before leaf crossings before and $crossings_after after"

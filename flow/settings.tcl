@@ -15,8 +15,7 @@ set core_aspect 1.5
 set frozen_core_width 171.666
 set frozen_core_height 257.040
 set core_margin 2.16
-set pin_layers_horizontal {M4 M6}
-set pin_layers_vertical {M5 M7}
+set pin_table_file [file join [file dirname [info script]] pins.txt]
 
 # Macros
 set macro_halo_x 2.0
@@ -42,6 +41,16 @@ set scan_fabric_chain 7
 # Placement
 set place_density 0.62
 
+# Clock tree
+# A fine gate drives its registers as a leaf of the tree where they lie
+# within this span (x plus y, um), and keeps a tree below it otherwise.
+set fine_gate_reach 60.0
+# A free leaf with this many pins or fewer joins the nearest free leaf
+# within this distance (x plus y, um) and this difference in arrival (ps)
+set leaf_merge_pins 4
+set leaf_merge_distance 40.0
+set leaf_merge_skew 8.0
+
 # Routing
 set signal_layers M2-M7
 set clock_layers M4-M7
@@ -49,6 +58,14 @@ set top_signal_layer M7
 
 # Cells the repair steps may not add
 set repair_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_SL}
+
+# Routed ECO: a port register later than this after the mean clock
+# arrival (ps) gets LVT clock gates
+set port_gate_limit 40.0
+
+# Delay cells that hold repair may add
+set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
+    HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # Time the functional mode. The merged mode times scan_en into every scan
 # flop at the port budget, which pulls repair towards that net, and the scan

@@ -4,7 +4,8 @@
 # registers outside the fences and for each fence, at one group for every
 # 300 registers weighted by the chance of a fix (1 for control, 0.5 for the
 # queue and the action store, 0.25 for the descriptor store), at least one;
-# then more until every register lies within the reach of a group
+# then more until every register lies within the reach of a group and the
+# block has at least the least count of groups set below
 set spare_unit_groups {
     u_scoreboard   22
     u_ctx_manager   4
@@ -22,6 +23,9 @@ set spare_fence_groups {
 }
 set spare_fence_unit u_action_store
 set spare_reach 35.0
+# Keep as many groups as release 1.1 placed, since a new placement can need
+# fewer for the reach and the metal-only fixes then have fewer to choose from
+set spare_min_groups 49
 set spare_row_width 3.0
 # Units with no more registers than this take no group of their own (the reset synchronizer)
 set spare_small_unit 8

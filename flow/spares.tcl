@@ -199,7 +199,8 @@ dict for {fence points} $fence_points {
 set planned [llength $groups]
 
 # Reach: add a group at the register farthest from every group until none is
-# farther than the reach, in that register's fence or for its unit
+# farther than the reach and the count is the plan's least, in that
+# register's fence or for its unit
 set reach [um $spare_reach]
 while {1} {
     set far ""
@@ -215,7 +216,7 @@ while {1} {
             set far_distance $nearest
         }
     }
-    if {$far_distance <= $reach} {
+    if {$far_distance <= $reach && [llength $groups] >= $spare_min_groups} {
         break
     }
     lassign $far unit point

@@ -62,6 +62,8 @@ run_check power_idle 'idle_power_pct' python3 scripts/power_idle.py "$netlist" "
 run_check scan_shift 'scan_chain[0-9]*_length' python3 scripts/scan_shift.py "$FINAL_NETLIST" --out "$OUT/scan_shift"
 run_check clock_report 'clock_[a-z_]*_insertion_max_ps\|clock_[a-z_]*_skew_setup_ps' \
   python3 scripts/clock_report.py "$FINAL_DEF" "$SDC" "${clock_args[@]}" --out "$OUT/clock_report"
+run_check gate_enables 'gate_enable_worst_slack_ps\|pick_[a-z_]*' \
+  python3 scripts/gate_enables.py "$FINAL_DEF" "$FINAL_SPEF" "$SDC" --out "$OUT/gate_enables"
 run_check check_size 'cells\|macros' python3 scripts/check_size.py "$FINAL_NETLIST"
 eco_args=()
 [ -n "${SPARE_MAP_ECO:-}" ] && eco_args=(--eco "$SPARE_MAP_ECO")
