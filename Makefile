@@ -11,8 +11,9 @@ DESIGN := design.json
 SDC := constraints/func.sdc
 SDC_FILES := constraints/func.sdc constraints/shift.sdc constraints/issue_engine.sdc
 SIGNOFF_CONFIG := signoff/issue_engine.toml
-# Release 1.2 is a metal-only ECO on release 1.1; empty for a base-layer layout
-METAL_ECO ?= eco/credit_overflow.eco
+# A metal-only ECO file on release 1.1 (eco/credit_overflow.eco made release 1.2);
+# empty for a base-layer layout, as release 2.0 is
+METAL_ECO ?=
 # --record renews runs/signoff.csv from a whole run
 SIGNOFF_FLAGS ?=
 
@@ -156,13 +157,14 @@ include $(wildcard tb/tb.mk flow/flow.mk model/model.mk)
 include flow/handoff.mk
 include flow/release_1_0.mk
 include flow/release_1_1.mk
+include flow/release_1_2.mk
 ifneq ($(METAL_ECO),)
 include flow/metal_eco.mk
 endif
 
 # Whole sign-off: layout to GDS, the sign-off command on every check, then the project's scripts
 .PHONY: signoff
-signoff: $(SYNTH_NETLIST) $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/8_final.rpt release-1.1
+signoff: $(SYNTH_NETLIST) $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/8_final.rpt release-1.2
 	@mkdir -p build/signoff
 	@status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) 2>&1 | tee build/signoff/run.log || status=1; \

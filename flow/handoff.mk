@@ -120,12 +120,12 @@ HANDOFF_CHECK_DEF ?= $(LAYOUT_DIR)/final.def
 handoff_check_text = python3 scripts/check_handoff.py $(1) --def $(HANDOFF_CHECK_DEF)
 handoff_check_gds = $(KLAYOUT) -b -r scripts/check_handoff_gds.py -rd folder=$(1) -rd platform=$(FLOW_HOME)/platforms/asap7
 
-# The timing models' port arcs against release 1.1's, read from its views into a
-# committed table (scripts/port_arcs.py write). The specification's ECO plan
-# states the tolerance: no port path or port register's leaf is touched, so
-# only the coupling of a new wire beside a port net can move an arc.
-PORT_ARC_REFERENCE := runs/release_1.1_port_arcs.csv
-PORT_ARC_TOLERANCE_PS := 2
+# The timing models' port arcs against release 1.2's, read from its views into a
+# committed table (scripts/port_arcs.py write). doc/integration.rst states the
+# tolerance and its reason: a base-layer release lays every port path and the
+# clock tree out anew and repairs port hold with the kit's delay cells.
+PORT_ARC_REFERENCE := runs/release_1.2_port_arcs.csv
+PORT_ARC_TOLERANCE_PS := 200
 handoff_check_arcs = python3 scripts/port_arcs.py compare $(1) $(PORT_ARC_REFERENCE) --tolerance $(PORT_ARC_TOLERANCE_PS)
 
 define handoff_check

@@ -57,7 +57,8 @@ step "equivalence of the placed netlist" make --no-print-directory equiv-place
 step "spare stage and the spare map" bash -c "make --no-print-directory spares && make --no-print-directory spare-map \
     SPARE_MAP_DEF=build/layout/3_spares.def SPARE_START_DEF=build/layout/3_spares.def SPARE_MAP_ECO="
 step "spare map fails on spoiled layouts" make --no-print-directory test-spare-map
-step "ECO stage refuses spoiled ECO files" make --no-print-directory test-metal-eco ECO_TEST_START=build/layout/3_spares.def
+step "ECO stage refuses spoiled ECO files" make --no-print-directory test-metal-eco METAL_ECO=eco/credit_overflow.eco \
+    ECO_TEST_START=build/layout/3_spares.def
 step "early sign-off on the placed design" signoff_partial build/ci/early.log \
     --early build/layout/2_global_place.def
 

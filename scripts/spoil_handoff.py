@@ -60,14 +60,14 @@ def lib_setup(text):
 
 
 def lib_arc_moved(text):
-    """Move mx_frame_start's hold arc at the fast corner 150 ps later, past the port-arc tolerance."""
+    """Move mx_frame_start's hold arc at the fast corner 400 ps later, past the port-arc tolerance."""
     block = re.search(r'(    pin\("mx_frame_start"\) \{\n.*?\n    \}\n)', text, re.S).group(1)
     arcs = block.split("timing()")
     for number, arc in enumerate(arcs):
         if "timing_type : hold_rising" in arc:
             arcs[number] = re.sub(r'values\(([^;]*)\);',
                                   lambda found: "values(" + re.sub(r"-?\d+(?:\.\d+)?",
-                                                                    lambda value: f"{float(value.group(0)) + 150:g}",
+                                                                    lambda value: f"{float(value.group(0)) + 400:g}",
                                                                     found.group(1)) + ");",
                                   arc, flags=re.S)
     return text.replace(block, "timing()".join(arcs))

@@ -53,11 +53,10 @@ scheme = "qualified"
 from = ["u_ahb_slave.cmd_write_q*", "u_ahb_slave.cmd_addr_q*", "u_ahb_slave.cmd_wdata_q*", "u_prog_loader.rsp_rdata_q*", "u_prog_loader.rsp_error_q*"]
 reason = "command and response are held stable from before the request rises until the acknowledge falls"
 
-# The committed feed points follow the layout's grid, which is release 1.1's:
-# the metal-only change draws no supply shape
+# The committed feed points follow the layout's grid
 [[rebuilt]]
 committed = "signoff/power_sources.toml"
-built = "build/release_1.1/build/layout/power_sources.toml"
+built = "build/layout/power_sources.toml"
 
 # Inputs that the engine does not read
 [[allow]]
@@ -65,15 +64,10 @@ what = "unread_input"
 names = ["ahb_htrans[0]"]
 reason = "HTRANS bit 0 tells SEQ from NONSEQ and IDLE from BUSY; the slave treats SEQ as NONSEQ and BUSY as IDLE, so it reads bit 1 alone"
 
-# Metal-only change on release 1.1: its final layout, rebuilt from its commit
-# by make release-1.1, is the start. Release 1.2 puts spare cells to use with
-# signal wires on M2 to M7 and vias V1 to V6, as the specification allows a
-# metal-only change, so the base layers, the ports, the pin shapes, their
-# order on each edge and the outline are held, and so is every shape on M8
-# and M9 and their vias. M1 is not listed: each new via onto a pin puts a
-# V1 landing on M1, which the check counts as M1. The cells' own M1 is
-# held by base_layers.
+# Base-layer release on release 1.2: its final layout, rebuilt from its commit
+# by make release-1.2, is the start. Every mask layer is drawn anew, so the
+# ports, the pin shapes, their order on each edge and the outline are held,
+# as the chip's 48 places need them.
 [frozen]
-start = "build/release_1.1/build/layout/final.def"
-keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
-layers = ["V7", "M8", "V8", "M9"]
+start = "build/release_1.2/build/layout/final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
