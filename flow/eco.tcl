@@ -162,6 +162,14 @@ foreach name $held {
 repair_timing -setup -setup_margin 5
 # Keep 30 ps of setup through the hold repair, because the crossbar inputs
 # have the least room and buffers on their port paths cost it.
+# Keep hold cells off the pick: the nets into the issued registers, which
+# the pick's latest paths end on, are held, so that a short path into one
+# of them gets its delay on its own input
+set pick_nets {}
+foreach pin [get_pins {u_scoreboard.g_ctx*issued_q*/D}] {
+    lappend pick_nets [get_full_name [get_nets -of_objects $pin]]
+}
+set_dont_touch [get_nets $pick_nets]
 unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin 6 -setup_margin 30
 
@@ -183,8 +191,11 @@ repair_timing -hold -hold_margin 6
 # Repair the slew of the new hold cells, then their hold once more
 # A delay cell at the end of a long wire left 455 ps of slew at SS, over the
 # 320 ps limit, in a trial layout.
+unset_dont_touch [get_nets $pick_nets]
 repair_design -slew_margin 10 -cap_margin 10
+set_dont_touch [get_nets $pick_nets]
 repair_timing -hold -hold_margin 6
+unset_dont_touch [get_nets $pick_nets]
 set_dont_use $hold_delay_cells
 report_stage 6_eco_shift
 

@@ -43,12 +43,14 @@ set pick [lindex [find_timing_paths -path_delay max -to [get_pins {u_scoreboard.
 if {$pick eq ""} {
   puts "GATE no pick path"
 } else {
-  set held 0
+  set held {}
   foreach point [get_property $pick points] {
-    if {[string match hold* [get_full_name [get_property $point pin]]]} {
-      incr held
+    set pin [get_full_name [get_property $point pin]]
+    if {[string match hold* $pin]} {
+      lappend held [lindex [split $pin /] 0]
     }
   }
+  set held [llength [lsort -unique $held]]
   puts [format "GATE pick from %s to %s slack %.1f hold cells %d" [get_full_name [get_property $pick startpoint]] \
     [get_full_name [get_property $pick endpoint]] [get_property $pick slack] $held]
 }
