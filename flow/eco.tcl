@@ -141,12 +141,52 @@ foreach inst [$block getInsts] {
 }
 puts "6_eco: [llength $held] port and scan enable buffers freed"
 
+# Drive the far loads of each scan flop from a buffer beside it
+# The scan flops may not be resized, and repair left some of their outputs
+# driving a load 100 um away over the routed wire, at 335 ps of slew at SS
+# against the 320 ps limit.
+set far_buffers 0
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set output [$inst findITerm QN]
+    set net [$output getNet]
+    if {$net eq "NULL"} {
+        continue
+    }
+    lassign [$inst getLocation] x0 y0
+    set far {}
+    foreach iterm [$net getITerms] {
+        lassign [[$iterm getInst] getLocation] x y
+        if {![$iterm isOutputSignal] && abs($x - $x0) + abs($y - $y0) > [um $weak_driver_reach]} {
+            lappend far $iterm
+        }
+    }
+    if {[llength $far] == 0} {
+        continue
+    }
+    set driven [odb::dbNet_create $block far_load_net_$far_buffers]
+    foreach iterm $far {
+        $iterm disconnect
+        $iterm connect $driven
+    }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] far_load_buffer_$far_buffers]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $driven
+    $buffer setLocation $x0 $y0
+    $buffer setPlacementStatus PLACED
+    incr far_buffers
+}
+puts "6_eco: $far_buffers scan flop outputs with loads beyond $weak_driver_reach um given a buffer"
+
 # Repair slew
 # The case analysis on scan_en is lifted so that repair sees its pins, and
-# 10% of the 320 ps limit is kept in hand for the wires of new buffers,
+# 20% of the 320 ps limit is kept in hand for the wires of new buffers and
+# of the nets routed again,
 # which are estimated until they are extracted at the final stage.
 unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 20 -cap_margin 10
 set_case_analysis 0 [get_ports scan_en]
 
 # Hold the freed buffers again, before timing repair can take one out
@@ -157,8 +197,9 @@ foreach name $held {
 }
 
 # Repair setup and functional hold
-# Hold takes a margin of 6 ps, 5 ps for sign-off's aim and 1 ps for the
+# Hold takes a margin of 8 ps, 5 ps for sign-off's aim and 3 ps for the
 # wires of the new buffers, which the extraction read here does not hold.
+# With 6 ps a trial layout read 4.1 ps at FF in sign-off.
 repair_timing -setup -setup_margin 5
 # Keep 30 ps of setup through the hold repair, because the crossbar inputs
 # have the least room and buffers on their port paths cost it.
@@ -171,7 +212,7 @@ foreach pin [get_pins {u_scoreboard.g_ctx*issued_q*/D}] {
 }
 set_dont_touch [get_nets $pick_nets]
 unset_dont_use $hold_delay_cells
-repair_timing -hold -hold_margin 6 -setup_margin 30
+repair_timing -hold -hold_margin 8 -setup_margin 30
 
 # Repair shift hold
 # The functional constraints cut hold from scan_in and to scan_out. Those
@@ -186,15 +227,17 @@ unset_path_exceptions -setup -from [get_ports {scan_in[*]}]
 unset_path_exceptions -setup -to [get_ports {scan_out[*]}]
 unset_case_analysis [get_ports scan_en]
 read_sdc [file join [file dirname $::env(SDC_FILE)] shift.sdc]
-repair_timing -hold -hold_margin 6
+repair_timing -hold -hold_margin 8
 
 # Repair the slew of the new hold cells, then their hold once more
 # A delay cell at the end of a long wire left 455 ps of slew at SS, over the
-# 320 ps limit, in a trial layout.
+# 320 ps limit, in a trial layout. The wires of the nets that hold repair
+# changed are estimated here and read up to a quarter more once routed, so
+# this pass keeps 30% of the limit in hand.
 unset_dont_touch [get_nets $pick_nets]
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 30 -cap_margin 10
 set_dont_touch [get_nets $pick_nets]
-repair_timing -hold -hold_margin 6
+repair_timing -hold -hold_margin 8
 unset_dont_touch [get_nets $pick_nets]
 set_dont_use $hold_delay_cells
 report_stage 6_eco_shift

@@ -174,7 +174,8 @@ proc dbu {value} {
 # cells would be pushed round the action array, far from its loads, so it
 # joins their group before each legalization, moved to the centre of its
 # loads. A cell that drives only ports joins the group of its own driver,
-# half way between the two.
+# half way between the two. The buffers that drive a scan flop's far loads
+# or a long chain link stay beside their flop, which is what they are for.
 proc adopt_into_fences {} {
     set block [ord::get_db_block]
     if {[llength [$block getGroups]] == 0} {
@@ -187,7 +188,8 @@ proc adopt_into_fences {} {
         foreach inst [$block getInsts] {
             set master [$inst getMaster]
             if {[$inst getGroup] ne "NULL" || [$master isBlock]
-                || [regexp {^(TAP|FILL|DECAP|DFF|SDF|DHL|DLL)} [$master getName]]} {
+                || [regexp {^(TAP|FILL|DECAP|DFF|SDF|DHL|DLL)} [$master getName]]
+                || [regexp {^(far_load|scan_link)_buffer_} [$inst getName]]} {
                 continue
             }
             set group NULL

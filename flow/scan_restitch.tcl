@@ -284,3 +284,36 @@ for {set index 0} {$index < $chain_count} {incr index} {
         $index $length [dict size $groups] [dict size $domains] [count_crossings $chain] [count_crossings $order]]
 }
 puts "scan_restitch: $crossings_before leaf crossings before and $crossings_after after"
+
+# Drive each long link from a buffer beside its flop
+# A chain passes from one gate's registers to the next gate's once, and such
+# a link can cross the block. Driven by a scan flop's QN alone, one reached
+# 334 ps of slew at SS against the 320 ps limit, which the routed repair did
+# not see.
+set link_buffers 0
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set si [$inst findITerm SI]
+    set link [$si getNet]
+    set driver [net_driver $link]
+    if {$driver eq "NULL" || [[$driver getMTerm] getName] ne "QN"} {
+        continue
+    }
+    lassign [[$driver getInst] getLocation] x0 y0
+    lassign [$inst getLocation] x1 y1
+    if {abs($x1 - $x0) + abs($y1 - $y0) <= [um $scan_link_reach]} {
+        continue
+    }
+    set driven [odb::dbNet_create $block scan_link_net_$link_buffers]
+    $si disconnect
+    $si connect $driven
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] scan_link_buffer_$link_buffers]
+    [$buffer findITerm A] connect $link
+    [$buffer findITerm Y] connect $driven
+    $buffer setLocation $x0 $y0
+    $buffer setPlacementStatus PLACED
+    incr link_buffers
+}
+puts "scan_restitch: $link_buffers links longer than $scan_link_reach um driven by a buffer"

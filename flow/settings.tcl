@@ -37,6 +37,8 @@ set bump_pad 16.0
 # Scan
 set scan_core_chains 7
 set scan_fabric_chain 7
+# A chain link longer than this (x plus y, um) is driven by a buffer
+set scan_link_reach 40.0
 
 # Placement
 set place_density 0.62
@@ -60,8 +62,10 @@ set top_signal_layer M7
 set repair_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_SL}
 
 # Routed ECO: a port register later than this after the mean clock
-# arrival (ps) gets LVT clock gates
+# arrival (ps) gets LVT clock gates, and a scan flop's load farther than
+# this (x plus y, um) hangs on a buffer beside the flop
 set port_gate_limit 40.0
+set weak_driver_reach 50.0
 
 # Delay cells that hold repair may add
 set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R

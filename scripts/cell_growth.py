@@ -234,12 +234,14 @@ def classify(name, master, born, netlist):
         return "spare cells"
     if name.startswith(("scan_enable_leaf_", "scan_enable_branch_")):
         return "scan-enable tree"
+    if name.startswith("scan_link_buffer_"):
+        return "scan link buffers"
     pins, _ = sinks_through_buffers(netlist, name)
     if pins and all(pin in CLOCK_PINS for _, pin, _ in pins):
         return "clock tree buffers and inverters"
     if pins and all(pin == "SE" for _, pin, _ in pins):
         return "scan-enable tree"
-    if name.startswith("load_slew"):
+    if name.startswith(("load_slew", "far_load_buffer_")):
         return "electrical repair"
     if name.startswith("rebuffer") and born == "2_global_place":
         return "electrical repair"
@@ -363,6 +365,7 @@ def main():
     print(f"\n{'cause':<34} {'added':>7} {'removed':>8} {'net':>7} {'share':>7}")
     order = ["hold, scan links", "hold, scan input to chain head", "hold, core paths", "hold, to output ports",
              "clock tree buffers and inverters", "setup repair", "electrical repair", "scan-enable tree",
+             "scan link buffers",
              "port buffers", "spare cells", "tie cells", "unclassified"]
     total = 0
     for cause in order:
