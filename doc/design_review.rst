@@ -5,7 +5,9 @@ The plan was first reviewed before design work, against the requirements
 alone. DR-12 to DR-14 came from a second reading of the plan, against the
 design as it stands. DR-15 to DR-22 came from a review of the changed
 credit and queue rules of DR-13, made against the requirements and the
-changed sections of the specification only, before the RTL was changed. Each finding below gives the case that failed or could
+changed sections of the specification only, before the RTL was changed.
+DR-24 to DR-30 came from reading release 1.2's layout and the trial
+layouts of release 2.0. Each finding below gives the case that failed or could
 fail, its severity, the fix or the rule that the specification now carries,
 and the test or run that covers it.
 Bench runs are named by their plusargs (``test=NAME``), and runs of the flow
@@ -244,6 +246,71 @@ by their record in ``runs/``.
        1.2").
      - ``test=stray``, ``test=latency``, ``test=core_reset``,
        ``test=ahb_reset``, ``make line-mutants``, ``make model``
+   * - DR-24
+     - Release 1.2's final netlist holds 73,274 cells against 57,879
+       synthesized, 5,291 of them hold buffers. The routed design without
+       them misses hold at FF on 589 endpoints. The tree stage repaired
+       hold from -251.9 ps on clock buffers that legalization then moved
+       up to 100 um, and 273 hold buffers sit on wires shared with the
+       reset.
+     - serious
+     - The tree stage legalizes its cells before any repair and repairs
+       no hold. Hold is repaired at the routed ECO on extracted
+       parasitics, to 8 ps in both modes, with 30 ps of setup kept and the
+       kit's delay cells free (specification, "Timing repair"). Target: at
+       most 2,600 hold buffers and 70,000 cells.
+     - ``runs/repair_causes.rst``, ``runs/release_2_0.rst`` (hold
+       buffers by class against the need, cells by cause), sign-off
+       ``slack``
+   * - DR-25
+     - 24 of the 35 coarse gates stand six cells below ``core_clk``, and
+       the free-running trunk above them grew from 62 buffers to 113, so
+       idle gating leaves most of the tree toggling.
+     - serious
+     - Fine gates are leaves of the tree, every coarse gate hangs on a
+       tile buffer two cells below the port with a chain after it, and
+       small free leaves are merged (specification, "Clock tree").
+       Targets: at most three cells, at most 62 trunk buffers.
+     - ``4_clock_tree`` log, ``scripts/cell_growth.py``, ``make
+       gate-enables``, ``runs/release_2_0.rst``
+   * - DR-26
+     - A coarse gate lifted towards the root takes its enable from a flop
+       clocked at the full latency, so the enable path loses about 250 ps.
+     - minor
+     - Each coarse gate's enable comes straight from a flop, and ``make
+       gate-enables`` reports its setup at the gate's own arrival, and the
+       pick's latest path with no hold cell on it.
+     - ``make gate-enables``, ``make test-gate-enables``
+   * - DR-27
+     - One register alone on a leaf 130 um from its buffer put clock slew
+       at TT at 55.1 ps of the 60 ps limit.
+     - minor
+     - Fine gates drive their registers as sized leaves, and the wide ones
+       keep a tree and take ``ICGx4``. Target: 45 ps at TT.
+     - sign-off ``clocks`` (``clock_slew_ps``)
+   * - DR-28
+     - ``ERROR`` bit 7 is a spare flop in no scan chain, so its stuck-at
+       faults are untested.
+     - minor
+     - A base-layer release synthesizes the bit as an ordinary flop,
+       swapped to a scan flop and stitched like the others.
+     - ``scripts/scan_shift.py``, sign-off ``gatesim``
+   * - DR-29
+     - A base-layer release placed the pins by connectivity again: a trial
+       layout moved 858 pins, which the 48 places of the chip cannot take.
+     - serious
+     - ``flow/pin_place.tcl`` places every pin from ``flow/pins.txt``,
+       written from release 1.2's final DEF.
+     - sign-off ``frozen`` against release 1.2 (``make release-1.2``)
+   * - DR-30
+     - A port whose only load after placement was a repair buffer got no
+       port buffer, and a later repair took the buffer out, which left
+       ``pd_admit_valid`` on logic.
+     - minor
+     - Every signal port gets its own port buffer, held through the
+       repairs, and the routed ECO holds the freed port buffers again
+       before its timing repair.
+     - sign-off ``electrical`` (``port_buffers``)
 
 Every bench run named above passes on the RTL and on the synthesized and
 routed netlists of release 1.0 (layout J, sign-off's ``bench`` and

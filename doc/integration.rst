@@ -50,9 +50,14 @@ them as their connection.
      - ``core_clk``, ``core_rst_n``, ``scan_en``, ``scan_in[7:0]``,
        ``scan_out[7:0]``
 
-Release 1.1 keeps release 1.0's outline, ports, pin shapes and layers, the
+Every release keeps release 1.0's outline, ports, pin shapes and layers, the
 order of the pins on each edge and the M9 supply straps, so a chip laid out
-against release 1.0 takes release 1.1's abstract in the same place.
+against release 1.0 takes a later release's abstract in the same place.
+Release 2.0, a new set of base layers, places each pin from
+``flow/pins.txt``, a table written from release 1.2's final DEF, and
+sign-off's ``frozen`` check holds its ports, pins, pin order and outline to
+release 1.2's final layout, which ``make release-1.2`` rebuilds from its
+commit (``3d86ba8``) and compares byte for byte.
 Sign-off's ``frozen`` check holds the ports, pins, pin order and outline to
 release 1.0's final layout, which ``make release-1.0`` rebuilds from its
 commit (``3909c37``) into ``build/release_1.0`` before ``make signoff``. The
@@ -85,10 +90,11 @@ In scan shift both clocks run at 10 ns (100 MHz) with ``scan_en`` at 1.
 
 The block's clock trees start at its clock pins. Their insertion delay, from
 the pin to the registers' clock pins, is given below from the timing models
-of the release build (their shortest and longest clock tree paths). Balance
-the chip's tree to the middle of each range, since the port budgets count
-from the mean register arrival. The SRAMs' clock pins hang on the register
-tree's leaf level and read up to 458 ps at SS.
+of release 2.0's release build (their shortest and longest clock tree
+paths). Balance the chip's tree to the middle of each range, since the port
+budgets count from the mean register arrival. The SRAMs' clock pins hang on
+the register tree's leaf level. In release 2.0 every coarse clock gate
+stands two cells below ``core_clk`` (:ref:`spec-clock-tree`).
 
 .. list-table::
    :header-rows: 1
@@ -101,34 +107,34 @@ tree's leaf level and read up to 458 ps at SS.
      - Middle (ps)
    * - ``core_clk``
      - SS
-     - 301.1
-     - 421.8
-     - 361.4
+     - 247.9
+     - 434.9
+     - 341.4
    * - ``core_clk``
      - TT
-     - 226.3
-     - 316.5
-     - 271.4
+     - 192.7
+     - 325.9
+     - 259.3
    * - ``core_clk``
      - FF
-     - 183.7
-     - 259.4
-     - 221.5
+     - 160.6
+     - 275.0
+     - 217.8
    * - ``fabric_clk``
      - SS
-     - 115.1
-     - 127.8
-     - 121.4
+     - 111.4
+     - 129.9
+     - 120.7
    * - ``fabric_clk``
      - TT
-     - 84.2
-     - 93.8
-     - 89.0
+     - 79.6
+     - 94.7
+     - 87.1
    * - ``fabric_clk``
      - FF
-     - 66.9
-     - 75.0
-     - 70.9
+     - 61.9
+     - 74.5
+     - 68.2
 
 Resets
 ------
@@ -376,6 +382,55 @@ timing models must keep release 1.1's port arcs within 2 ps at every corner,
 as the ECO plan states (:ref:`spec-eco-plan`). ``make check-handoff`` holds
 them to ``runs/release_1.1_port_arcs.csv``, read from release 1.1's views.
 A chip that takes release 1.1 takes release 1.2 without timing again.
+
+Release 2.0, a base-layer change
+--------------------------------
+
+Release 2.0 is built from release 1.2's RTL on a new set of base layers. It
+does what release 1.2 does, ``ERROR`` bit 7 included, which is now an
+ordinary flop in a scan chain. The clock tree was rebuilt as the
+specification plans it (:ref:`spec-clock-tree`), and hold is repaired on
+extracted parasitics (:ref:`spec-repair`), which leaves fewer cells and a
+shorter free-running trunk. Software sees no change from release 1.2.
+
+What stays, so that the block drops into the chip's 48 places as release
+1.2 does:
+
+* the outline, the ports, each pin's layer and shape and the pin order on
+  each edge, which sign-off's ``frozen`` check holds to release 1.2's final
+  layout;
+* the supply straps on M9 and the feed points in
+  ``signoff/power_sources.toml``, which the same floorplan stage builds
+  from the same settings (sign-off's ``rebuilt`` check compares the list);
+* the abstract's pins, and its obstruction of M1 to M9 over the block;
+* the port budgets, which every arc meets at every corner.
+
+What the chip must redo:
+
+* every mask layer, base layers, metal and vias alike, since every cell
+  and wire is new;
+* timing with release 2.0's three models, SPEF and netlist, and the
+  chip's clock tree balanced to the new middle insertion delays above;
+* its own IR and power analysis with the new figures below.
+
+Port arcs against release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A base-layer release lays every port path and the clock tree out again,
+and repairs port hold with the kit's delay cells, whose delay at SS is
+three to four times their delay at FF. Each port arc of release 2.0's
+models must lie within **200 ps** of release 1.2's, at every corner, and
+``make check-handoff`` fails otherwise (against
+``runs/release_1.2_port_arcs.csv``, read from release 1.2's views). The
+tolerance follows the moves that trial layouts of release 2.0 showed
+before the release run, up to 176 ps and 198 ps at SS on clock-to-output
+arcs of ``dp_*`` outputs and on setup arcs of ``pd_admit_id`` (``runs/release_2_0.rst``),
+against 125 ps between releases 1.0 and 1.1. At FF the moves are about
+half as large. Every arc still meets its port budget at every corner,
+which ``make check-handoff`` checks as well, so a chip that was timed
+against the budgets needs no other change than new timing. A chip closed
+against release 1.2's own arcs with less margin than 200 ps must be
+closed again with release 2.0's models.
 
 Spare cells
 -----------

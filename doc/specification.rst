@@ -476,10 +476,58 @@ The 153 flops on the free clock are the context and pipeline valid bits,
 the gate enables, the offered context, the drain counter, the error and
 frame bits, the synchronizers, the credit count and the bus side.
 
-In the first layout (``runs/place.rst``) the tree builder balanced
-``core_clk`` through the gates and left the coarse gates 2 to 6 cells below
-the port. The SRAM clock pins are taken off the register tree and hang on
-buffers beside the macros.
+.. _spec-clock-tree:
+
+Clock tree
+~~~~~~~~~~
+
+``core_clk`` reaches every coarse gate within three cells of the port, so
+that idle gating stops the contexts and pipelines near the root. The tree
+has three parts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Part
+     - Built as
+   * - Trunk
+     - The port drives one root buffer. The root drives a buffer for each
+       86 um tile of coarse gates, and each coarse gate hangs on its
+       tile's buffer, two cells below the port. The same root drives the
+       free-running tree.
+   * - Gated subtrees
+     - Below each coarse gate the tree builder balances its registers and
+       fine gates. A chain of buffers right after the gate brings the
+       mean arrival of its registers back to the tree's common latency at
+       SS, so the chain is gated with the registers it delays.
+   * - Free-running tree
+     - The registers on the free clock, the fine gates on it and the SRAM
+       clock buffers. A leaf with eight pins or fewer joins the nearest
+       leaf within 40 um whose output arrives within 8 ps of its own, so
+       the trunk holds no leaf for one or two scattered flops. It must
+       hold at most 62 buffers, the SRAM buffers aside.
+
+Fine gates clock about six registers each, often spread over a whole unit.
+Each is a leaf of the tree and drives its registers itself, as ``ICGx2``
+where they span up to 12 um (x plus y), ``ICGx3`` up to 30 um and
+``ICGx4`` up to 60 um. A fine gate whose registers span more keeps a tree
+below it. Built with a tree of its own below each fine gate, the action
+store's registers spread over 190 ps at FF, which the tree builder could
+not balance, and their hold repair took thousands of buffers
+(``runs/repair_causes.rst``).
+
+A coarse gate's enable comes straight from a flop that is clocked at the
+full latency, while the gate itself sees the clock about 250 ps earlier.
+The enable path therefore loses that much of the period, and it must still
+meet setup at the gate's own arrival. ``make gate-enables`` reports each
+enable's setup slack at SS on the final layout, and the pick's latest path
+with the count of hold cells on it, which must be zero. The SRAM clock pins
+are taken off the register tree before it is built and hang on buffers
+beside the macros, fed from the nearest free leaf's input.
+
+Clock slew at the registers must stay within 45 ps at TT, the limit that
+sign-off applies being 60 ps.
 
 .. _spec-scan:
 
@@ -493,10 +541,68 @@ placement. Chains 0 to 6 hold the ``core_clk`` flops in balanced lengths,
 and chain 7 holds the 109 ``fabric_clk`` flops only, so no chain mixes
 clocks. The current netlist gives core chains of 2,101 or 2,102 flops.
 
-Once the clock tree is built, each chain is stitched again in the order of
-the tree's leaves, so that it enters and leaves each leaf once. A link
-between two leaves sees their skew and needs hold buffers, and a link
-inside one leaf does not. Each chain keeps its flops and its ports.
+Once the clock tree is built, each chain is stitched again, coarse gate by
+coarse gate and, under each gate, in the order of the tree's leaves, so
+that it enters and leaves each gate's subtree and each leaf once. A fine
+gate that is a leaf counts as part of the leaf net above it. In shift every
+gate is open, and a link between two gates' subtrees sees their skew and
+needs hold buffers, while a link inside one leaf does not. A link longer
+than 40 um, as where a chain passes from one gate's registers to the next
+gate's, is driven by a ``BUFx4`` beside its flop, since a scan flop's
+``QN`` alone gave such a link 334 ps of slew at SS. Each chain keeps its
+flops and its ports.
+
+.. _spec-repair:
+
+Timing repair
+~~~~~~~~~~~~~
+
+Each repair runs where the parasitics show the need it answers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 40 42
+
+   * - Stage
+     - Repair
+     - Reason
+   * - Placement
+     - Slew, capacitance and fanout, with the slew limit held at 250 ps
+       for the repair alone
+     - Extraction adds to the placement estimate on long nets.
+   * - Clock tree
+     - The tree's cells are legalized first, then setup is repaired. No
+       hold repair.
+     - Timed before legalization, clock buffers stood up to 100 um from
+       their sites, and the stage's hold pass began at -251.9 ps against
+       about -60 ps on the legal tree.
+   * - Global route
+     - Setup, with the repair's own hold step to no margin. The kit's
+       delay cells (``HB1xp67`` to ``HB4xp67``) are free for it.
+     - A pass for 5 ps more put in 1,782 buffers for 118 endpoints.
+   * - Routed ECO
+     - A buffer beside each scan flop for its loads beyond 50 um, slew
+       and capacitance with 20% in hand, setup with 5 ps in hand, hold in
+       both modes to 8 ps with 30 ps of setup kept and the delay cells
+       free, then slew again with 30% in hand. Port paths get 6 ps more
+       hold. Late port registers get LVT clock gates and move one buffer
+       up their branch.
+     - Extracted parasitics show the real need. Sign-off's aim is 5 ps of
+       hold at FF after the 8 ps uncertainty, and it read 2 ps less than
+       this stage. A top's flat timing can read up to 6 ps less at the
+       ports. The scan flops may not be resized, and the nets that hold
+       repair changes are estimated here and read up to a quarter more
+       slew once routed.
+
+Hold repair keeps 30 ps of setup, so that no hold cell goes on a wire whose
+late path it would break. Where a hold-critical register and a late path
+meet at one gate before a ``D`` pin, the delay belongs on the
+hold-critical input, not on the shared wire. The nets into the
+scoreboard's ``issued`` registers, where the pick's latest paths end, are
+held through the hold repair for that reason, so the pick takes no hold
+cell. ``runs/repair_causes.rst``
+gives each class of repair cell in release 1.2 against the need without
+it, and ``runs/release_2_0.rst`` the same for release 2.0.
 
 .. _spec-exceptions:
 
@@ -653,7 +759,11 @@ Coordinates below are in um from the die's south-west corner.
        west and south of the array.
 
 Pins sit on M4 and M6 on the east and west edges and on M5 and M7 on the
-north and south edges, at least two tracks apart. The table gives the tracks
+north and south edges, at least two tracks apart. Release 1.0 placed them by
+region, each neighbour's ports on its span of the edge below, beside their
+logic. Every later release takes each pin's layer and shape from
+``flow/pins.txt``, written by ``scripts/pin_table.py`` from release 1.2's
+final DEF, so that the 48 places of the chip keep their wiring. The table gives the tracks
 that each pin span offers on its two layers (M4 and M5 at 0.048 um, M6 and M7
 at 0.064 um).
 
