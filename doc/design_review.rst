@@ -6,8 +6,8 @@ alone. DR-12 to DR-14 came from a second reading of the plan, against the
 design as it stands. DR-15 to DR-22 came from a review of the changed
 credit and queue rules of DR-13, made against the requirements and the
 changed sections of the specification only, before the RTL was changed.
-DR-24 to DR-30 came from reading release 1.2's layout and the trial
-layouts of release 2.0. Each finding below gives the case that failed or could
+DR-24 to DR-32 came from reading release 1.2's layout and the trial
+layouts and release build of release 2.0. Each finding below gives the case that failed or could
 fail, its severity, the fix or the rule that the specification now carries,
 and the test or run that covers it.
 Bench runs are named by their plusargs (``test=NAME``), and runs of the flow
@@ -311,6 +311,23 @@ by their record in ``runs/``.
        repairs, and the routed ECO holds the freed port buffers again
        before its timing repair.
      - sign-off ``electrical`` (``port_buffers``)
+   * - DR-31
+     - The kit's delay cells and scan flops that may not be resized left
+       nets at up to 455 ps of slew at SS, against 320 ps, where the routed
+       ECO's estimate read less.
+     - serious
+     - A buffer beside each scan flop drives its loads beyond 50 um and
+       each chain link beyond 40 um, and stays out of the fences; the ECO
+       repairs slew again after hold with 30% in hand.
+     - sign-off ``electrical``
+   * - DR-32
+     - The latency run's two queue-depth passes peak at 125 and 126 entries
+       on the final netlist from one start state, which moves the fabric
+       clock crossing by 57 cycles, and the bench wants them equal.
+     - minor
+     - The bench is locked at release 1.2's content, so the item is listed
+       in ``tb/pending`` with its reason.
+     - sign-off ``gatesim`` (open)
 
 Every bench run named above passes on the RTL and on the synthesized and
 routed netlists of release 1.0 (layout J, sign-off's ``bench`` and

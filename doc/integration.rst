@@ -107,34 +107,34 @@ stands two cells below ``core_clk`` (:ref:`spec-clock-tree`).
      - Middle (ps)
    * - ``core_clk``
      - SS
-     - 247.9
-     - 434.9
-     - 341.4
+     - 242.8
+     - 430.6
+     - 336.7
    * - ``core_clk``
      - TT
-     - 192.7
-     - 325.9
-     - 259.3
+     - 187.5
+     - 321.3
+     - 254.4
    * - ``core_clk``
      - FF
-     - 160.6
-     - 275.0
-     - 217.8
+     - 155.6
+     - 269.5
+     - 212.5
    * - ``fabric_clk``
      - SS
-     - 111.4
-     - 129.9
-     - 120.7
+     - 111.0
+     - 128.5
+     - 119.7
    * - ``fabric_clk``
      - TT
-     - 79.6
-     - 94.7
-     - 87.1
+     - 79.3
+     - 93.6
+     - 86.5
    * - ``fabric_clk``
      - FF
-     - 61.9
-     - 74.5
-     - 68.2
+     - 61.8
+     - 73.7
+     - 67.7
 
 Resets
 ------
@@ -422,11 +422,11 @@ three to four times their delay at FF. Each port arc of release 2.0's
 models must lie within **200 ps** of release 1.2's, at every corner, and
 ``make check-handoff`` fails otherwise (against
 ``runs/release_1.2_port_arcs.csv``, read from release 1.2's views). The
-tolerance follows the moves that trial layouts of release 2.0 showed
+tolerance follows the moves that two trial layouts of release 2.0 showed
 before the release run, up to 176 ps and 198 ps at SS on clock-to-output
-arcs of ``dp_*`` outputs and on setup arcs of ``pd_admit_id`` (``runs/release_2_0.rst``),
-against 125 ps between releases 1.0 and 1.1. At FF the moves are about
-half as large. Every arc still meets its port budget at every corner,
+arcs of ``dp_*`` outputs, against 125 ps between releases 1.0 and 1.1.
+Release 2.0's own arcs moved by up to 171.2 ps at SS (the setup arc of
+``pd_admit_id[6]``) and 98.6 ps at FF (``runs/release_2_0.rst``). Every arc still meets its port budget at every corner,
 which ``make check-handoff`` checks as well, so a chip that was timed
 against the budgets needs no other change than new timing. A chip closed
 against release 1.2's own arcs with less margin than 200 ps must be
@@ -441,9 +441,12 @@ Each group has two scan flops, a clock gate, two NAND2, two NOR2, an AOI22,
 an OAI22, an XOR2, three inverters (two ``x1``, one ``x4``), two buffers
 (``x2``, ``x4``), a tie-high and the tie-low that ties every spare input.
 Spare outputs are open. ``get_cells spare_*`` finds every spare; a group is
-``spare_<unit>_<nn>_*``.
+``spare_<unit>_<nn>_*``. Release 2.0 places its groups anew on its own
+placement, by the same plan, and keeps 49 of them although its placement
+would meet the reach with 48. All its spares are free, so its metal-only
+fixes start from the full set.
 
-.. list-table::
+.. list-table:: Groups of release 2.0
    :header-rows: 1
    :widths: 40 12 48
 
@@ -454,11 +457,11 @@ Spare outputs are open. ``get_cells spare_*`` finds every spare; a group is
      - 22
      - west and south of the action array, where its registers lie
    * - Action store
-     - 10
-     - three in each channel fence and three in the east strip, along the
-       array's height, and one just south of the array
+     - 11
+     - three in one channel fence, two in the other, five in the east
+       strip along the array's height, and one west of the array
    * - Result queue
-     - 7
+     - 6
      - west of the array, from the middle of the core to the north edge
    * - Context manager
      - 4
@@ -471,12 +474,13 @@ Spare outputs are open. ``get_cells spare_*`` finds every spare; a group is
      - west side; the AHB slave's group by the west edge
 
 Every register lies within 35 um (Manhattan) of a group.
-``runs/spares.rst`` lists each group and its place. The specification's
+``runs/spare_map.txt`` lists each group of release 2.0 and its place, and
+``runs/spares.rst`` those of release 1.1. The specification's
 spare cell plan (:ref:`spec-spares`) gives the reasons for the mix and the
 rules of a metal-only change: signal wires on M2 to M7 and vias V1 to V6
 only, no cell moved, added or resized, and the supplies, pins, M8 and M9
 untouched, so the abstract and the pins of a metal-only release stay those
-of release 1.1. The spare flops' clocks and the spare gates' inputs are tied
+of the release that it changes. The spare flops' clocks and the spare gates' inputs are tied
 low; a fix connects them to a leaf of the tree in metal and is timed again.
 
 Power and IR drop
@@ -491,10 +495,10 @@ six feed points on the two straps under each bump (the list is
 ``signoff/power_sources.toml``). A chip that feeds the straps more sparsely
 sees more drop inside the block.
 
-In the release build the block draws 58.8 mW at SS on the bench's
+In release 2.0's release build the block draws 58.6 mW at SS on the bench's
 full-load workload, with 3 mW counted for each of the ten macros as if read
 every cycle. Its static drop is 1.77% (11.1 mV, at the lower descriptor
-SRAM) on ``VSS`` and 0.70% (4.4 mV) on ``VDD``, against the block's limit of
+SRAM) on ``VSS`` and 0.66% (4.2 mV) on ``VDD``, against the block's limit of
 2.5% per rail (15.75 mV at 0.63 V). The drops
 of the levels add, so the chip's own drop from its bumps to these straps
 must fit in the rest of the chip's budget, and the block's share is the

@@ -983,9 +983,12 @@ That plans 40 groups. The fences are 172.6 um tall and the result queue
 spans the north-west corner, so the 35 um reach adds groups there: on the
 layout of release 1.1 it added 9 (six in the fences and three for the
 queue), for 49 groups, 833 cells and 109.3 um2, about 1% of the standard-cell
-area (``runs/spares.rst`` has the figures of that build). The reset
-synchronizer's two registers take no group of their own; the reach covers
-them. A group inside a fence belongs to the fence's group of cells, so that
+area (``runs/spares.rst`` has the figures of that build). A later
+base-layer release keeps at least those 49 groups, with more reach groups
+where its placement would need fewer, each at the register then farthest
+from a group. The first trial placement of release 2.0 met the reach with
+48 (``runs/release_2_0.rst``, T0). The reset synchronizer's two registers take no
+group of their own; the reach covers them. A group inside a fence belongs to the fence's group of cells, so that
 legalization keeps it inside.
 
 Ties, clocks and scan

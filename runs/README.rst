@@ -267,6 +267,24 @@ area, with the core at 44,125 um2 since the outline was frozen.
      - 0.05%
      - pass
      - 11,709
+   * - Trials T0 to T17, ``release_2_0.rst``
+     - 390337c to 811995d, with edits between them
+     - base-layer flow of release 2.0 in the development build; T1, T5 and T11 with sign-off runs
+     - +15.8 to +44.5 (T1, T11); the rest flow
+     - 0
+     - +4.1 to +11.5 (T1, T11)
+     - not recorded
+     - 0 router
+     - 11,178 (T11)
+   * - Layout M, ``release_2_0.rst``
+     - 811995d
+     - clean checkout, release 1.2 rebuilt, release 2.0 to GDS, whole sign-off with ``--record`` (FAIL on one ``gatesim`` item, since listed), project scripts, release run, hand-off views
+     - +15.8
+     - 0
+     - +7.9
+     - not recorded
+     - pass
+     - 11,218
 
 From layout J on, the overflow column gives the area of the gcells that the
 global router's congestion report lists after its last repair, as a share of

@@ -241,7 +241,7 @@ def classify(name, master, born, netlist):
         return "clock tree buffers and inverters"
     if pins and all(pin == "SE" for _, pin, _ in pins):
         return "scan-enable tree"
-    if name.startswith(("load_slew", "far_load_buffer_")):
+    if name.startswith(("load_slew", "far_load_buffer_", "wire")):
         return "electrical repair"
     if name.startswith("rebuffer") and born == "2_global_place":
         return "electrical repair"
