@@ -278,7 +278,7 @@ area, with the core at 44,125 um2 since the outline was frozen.
      - 11,178 (T11)
    * - Layout M, ``release_2_0.rst``
      - 811995d
-     - clean checkout, release 1.2 rebuilt, release 2.0 to GDS, whole sign-off with ``--record`` (FAIL on one ``gatesim`` item, since listed), project scripts, release run, hand-off views
+     - clean checkout, release 1.2 rebuilt, release 2.0 to GDS, whole sign-off with ``--record`` (FAIL on one ``gatesim`` item, since listed), project scripts, release run (FAIL on the same item, ``record`` and ``frozen`` passed), hand-off views on T16's equal layout
      - +15.8
      - 0
      - +7.9

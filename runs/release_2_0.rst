@@ -33,8 +33,11 @@ Commands and times
        ``runs/signoff.csv`` written
    * - M: ``signoff run signoff/issue_engine.toml --release --out build/signoff/release``
        on the same build, with the recorded ``runs/signoff.csv``
-     - «t_release»
-     - «v_release»
+     - 46 min
+     - SIGNOFF FAIL, 30 passed, ``record`` (30 of 30 figures within 2% of
+       ``runs/signoff.csv``) and ``frozen`` among them; failed: ``gatesim``
+       on the listed item alone, which a release run takes as a failure
+       (``release_2_0_signoff.txt``)
    * - ``make handoff THREADS=4`` and ``make test-check-handoff
        THREADS=4`` on the final layout of T16, which equals M's
      - 6 min and 2 min
@@ -44,14 +47,16 @@ Commands and times
    * - ``make test-gate-enables`` on T16
      - 2 min
      - the check failed under a 150 ps clock, as it must
-   * - Local CI of commit ``811995d`` (``.ci/run`` with an empty HOME) in a
-       fresh checkout
-     - 11.1 min
-     - 17 steps passed
+   * - Local CI of commits ``811995d`` and ``4953abf`` (``.ci/run`` with an
+       empty HOME) in fresh checkouts
+     - 11.1 and 9.2 min
+     - 17 steps passed each time
 
 Release 1.2 rebuilt from commit ``3d86ba8`` gave a final DEF equal, byte
 for byte, to release 1.2's release build (SHA-256 ``b7cefdd9fc4bbdb4``...),
-the start of the frozen check. M's final DEF equals T16's, byte for byte
+the start of the frozen check. For the release run, ``tb/pending`` with the
+latency item was added to M's checkout, and ``signoff/pending`` removed, as
+commit ``cf7436b`` does. M's final DEF equals T16's, byte for byte
 (SHA-256 ``5a84f656911d0c10``...), so the views and scripts run on T16 hold
 for M.
 

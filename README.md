@@ -86,13 +86,17 @@ on the phase of the fabric clock crossing, which that start state moves by
 57 core cycles. No result is dropped, and the other start states, and 60 on
 the RTL, pass. The item is now listed in [tb/pending](tb/pending) with that
 reason, which makes it an open item rather than a failure, and the release
-run on the same build, which allows no open item, ended «release_verdict».
+run on the same build, which allows no open item, ended `SIGNOFF FAIL
+issue_engine: 30 passed; failed: gatesim`, with its record check (30 of 30
+figures) and its frozen check among the passes
+([runs/release_2_0_signoff.txt](runs/release_2_0_signoff.txt)).
 Every other check passes, the frozen check against release 1.2's final
 layout among them (0 changes on ports, pins, pin order and outline). The
 project's ten scripts pass, and so does `make handoff` with every view
 check, the port arcs against release 1.2's among them, run on trial layout
-T16, whose final DEF equals M's byte for byte. Local CI of commit 811995d
-passed its 17 steps in 11.1 minutes with an empty HOME.
+T16, whose final DEF equals M's byte for byte. Local CI passed its 17 steps
+with an empty HOME, for commit 811995d in 11.1 minutes and for 4953abf in
+9.2.
 
 These items stay open or listed:
 
