@@ -44,6 +44,11 @@ Commands and times
      - every view check passed, the port arcs within 171.2 ps of release
        1.2's against the 200 ps tolerance; each of the eleven spoiled
        copies failed its check with its own message
+   * - ``make release-1.0`` in M's build folder
+     - 4 min
+     - final DEF equal to release 1.0's rebuild, SHA-256
+       ``a1594b3fe20ccc40``...; release 1.1 was rebuilt byte for byte
+       inside ``make release-1.2``
    * - ``make test-gate-enables`` on T16
      - 2 min
      - the check failed under a 150 ps clock, as it must
