@@ -46,6 +46,9 @@ endef
 # Place and route, and the open tools beside it
 # Layout stages run at the layout's own count (LAYOUT_THREADS, from flow/settings.tcl)
 PNR := laypnr -threads $(LAYOUT_THREADS) -no_splash -exit
+# Hold repair in the routed ECO: laypnr's repair_timing pads ends that meet the
+# hold margin narrowly unless told to repair only the ends that miss it
+PNR_HOLD_FLAGS := -hold_missed_only
 OPENROAD := openroad -threads $(THREADS) -no_splash -exit
 STA := sta -threads $(THREADS) -no_splash -exit
 
