@@ -7,7 +7,7 @@ source [file join [file dirname [info script]] lib.tcl]
 # to 6 ps less hold than here. The constraints tighten only the ports' minimum
 # delays, and only in this stage.
 set ::port_hold_margin 6
-load_stage 6_detail_route 1
+load_stage 6_detail_route 1 0
 set block [ord::get_db_block]
 
 # Read parasitics
@@ -24,6 +24,7 @@ if {$spef_dir ne "" && [file exists $spef_dir/SS.spef] && [file exists $spef_dir
 } else {
     read_parasitics $layout_dir/6_detail_route.spef
 }
+read_stage_constraints
 report_stage 6_eco_before
 
 # Record cells and pins before the edits
@@ -126,6 +127,45 @@ foreach arrival [port_register_arrivals core_clk] {
 puts "6_eco: $pulled late port registers moved one buffer up their branch"
 report_port_skew 6_eco_swapped
 
+# Give a clock gate whose registers see slow clock edges a stronger cell
+# The specification aims at 45 ps of clock slew at the registers at TT.
+# Layout M's worst, 53.4 ps, was behind clockgate$_565, an ICGx4 whose six
+# registers span 52 um; as ICGx5 in LVT it read 43.9 ps at TT and 55.4 ps at
+# SS on N6's wires. A gate whose registers' clock slew at SS exceeds
+# clock_slew_aim_ss takes the first of these cells that brings it within.
+proc worst_slew {pins} {
+    return [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin slew_max_rise}]]
+}
+set stronger 0
+foreach cell [get_cells -hierarchical *] {
+    set name [get_full_name $cell]
+    set master_name [get_property $cell ref_name]
+    if {![regexp {^ICGx[0-9]+_ASAP7_75t_[RL]$} $master_name] || [string match spare_* $name]} {
+        continue
+    }
+    set pins {}
+    foreach pin [get_pins -quiet -of_objects [get_nets -quiet -of_objects [get_pins -quiet $name/GCLK]]] {
+        if {[get_property $pin direction] eq "input" && [string match SDFH* [get_property [get_cells -of_objects $pin] ref_name]]} {
+            lappend pins $pin
+        }
+    }
+    if {[llength $pins] == 0 || [worst_slew $pins] <= $clock_slew_aim_ss} {
+        continue
+    }
+    set inst [$block findInst $name]
+    set slew_before [worst_slew $pins]
+    foreach candidate {ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_R ICGx5_ASAP7_75t_L} {
+        $inst swapMaster [[ord::get_db] findMaster $candidate]
+        if {[worst_slew $pins] <= $clock_slew_aim_ss} {
+            break
+        }
+    }
+    puts [format "6_eco: %s from %s to %s, register clock slew at SS %.1f to %.1f ps" \
+        $name $master_name $candidate $slew_before [worst_slew $pins]]
+    incr stronger
+}
+puts "6_eco: $stronger clock gates given a stronger cell for clock slew"
+
 remove_fillers
 global_route -start_incremental
 
@@ -199,7 +239,12 @@ foreach name $held {
 # Repair setup and functional hold
 # Hold takes a margin of 8 ps, 5 ps for sign-off's aim and 3 ps for the
 # wires of the new buffers, which the extraction read here does not hold.
-# With 6 ps a trial layout read 4.1 ps at FF in sign-off.
+# With 6 ps a trial layout read 4.1 ps at FF in sign-off. Each hold pass
+# repairs only the ends that miss that margin (hold_repair_flags, from
+# HOLD_REPAIR_FLAGS): otherwise the router's repair also pads ends that meet
+# it narrowly, and in layout N5 the shift pass put 1,018 buffers in for 3
+# missing ends, some on the shared input segment of a crossbar port whose
+# functional setup it does not see.
 repair_timing -setup -setup_margin 5
 # Keep 30 ps of setup through the hold repair, because the crossbar inputs
 # have the least room and buffers on their port paths cost it.
@@ -212,7 +257,9 @@ foreach pin [get_pins {u_scoreboard.g_ctx*issued_q*/D}] {
 }
 set_dont_touch [get_nets $pick_nets]
 unset_dont_use $hold_delay_cells
-repair_timing -hold -hold_margin 8 -setup_margin 30
+repair_timing -hold -hold_margin 8 -setup_margin 30 {*}$hold_repair_flags
+trim_hold_buffers $hold_trim_floor
+report_worst_slack -min -digits 1
 
 # Repair shift hold
 # The functional constraints cut hold from scan_in and to scan_out. Those
@@ -227,7 +274,7 @@ unset_path_exceptions -setup -from [get_ports {scan_in[*]}]
 unset_path_exceptions -setup -to [get_ports {scan_out[*]}]
 unset_case_analysis [get_ports scan_en]
 read_sdc [file join [file dirname $::env(SDC_FILE)] shift.sdc]
-repair_timing -hold -hold_margin 8
+repair_timing -hold -hold_margin 8 {*}$hold_repair_flags
 
 # Repair the slew of the new hold cells, then their hold once more
 # A delay cell at the end of a long wire left 455 ps of slew at SS, over the
@@ -237,7 +284,7 @@ repair_timing -hold -hold_margin 8
 unset_dont_touch [get_nets $pick_nets]
 repair_design -slew_margin 30 -cap_margin 10
 set_dont_touch [get_nets $pick_nets]
-repair_timing -hold -hold_margin 8
+repair_timing -hold -hold_margin 8 {*}$hold_repair_flags
 unset_dont_touch [get_nets $pick_nets]
 set_dont_use $hold_delay_cells
 report_stage 6_eco_shift

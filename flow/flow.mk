@@ -5,7 +5,8 @@ ECO_SPEF_DIR ?=
 LAYOUT_SDC := constraints/issue_engine.sdc
 LAYOUT_COMMON := flow/lib.tcl flow/settings.tcl $(SDC_FILES) $(KIT_DIR)/macro_lef.txt $(KIT_DIR)/macro_lib.txt
 LAYOUT_ENV := LAYOUT_DIR=$(LAYOUT_DIR) NETLIST=$(SYNTH_NETLIST) SDC_FILE=$(LAYOUT_SDC) \
-    MACRO_LEF_LIST=$(KIT_DIR)/macro_lef.txt MACRO_LIB_LIST=$(KIT_DIR)/macro_lib.txt ECO_SPEF_DIR=$(ECO_SPEF_DIR)
+    MACRO_LEF_LIST=$(KIT_DIR)/macro_lef.txt MACRO_LIB_LIST=$(KIT_DIR)/macro_lib.txt ECO_SPEF_DIR=$(ECO_SPEF_DIR) \
+    HOLD_REPAIR_FLAGS="$(PNR_HOLD_FLAGS)"
 
 # Run one stage script and keep its log
 define layout_stage
@@ -35,7 +36,7 @@ $(STAMP)/layout_clock_tree.sha: FORCE
 	$(call content_stamp,$(CLOCK_TREE_SCRIPTS),$(LAYOUT_THREADS))
 
 $(STAMP)/layout_%.sha: FORCE
-	$(call content_stamp,flow/$*.tcl,$(LAYOUT_THREADS))
+	$(call content_stamp,flow/$*.tcl,$(LAYOUT_THREADS) $(PNR_HOLD_FLAGS))
 
 # Stages, each from the database of the one before
 $(LAYOUT_DIR)/1_floorplan.odb: $(STAMP)/layout_floorplan.sha

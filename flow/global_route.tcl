@@ -2,7 +2,7 @@
 
 source [file join [file dirname [info script]] lib.tcl]
 
-load_stage 4_clock_tree 1
+load_stage 4_clock_tree 1 0
 
 # Leave room on the lower layers for pin access
 set_global_routing_layer_adjustment M2 0.5
@@ -12,7 +12,9 @@ global_route -congestion_iterations 50 -congestion_report_file $layout_dir/5_con
 write_guides $layout_dir/5_global_route.guide
 
 # Repair against routed wires
+# The constraints are read once the routed wires are estimated (load_stage).
 estimate_parasitics -global_routing
+read_stage_constraints
 global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
 repair_design

@@ -3,6 +3,8 @@
 source [file join [file dirname [info script]] settings.tcl]
 
 set layout_dir $::env(LAYOUT_DIR)
+# Options of the hold repair that the router's own command takes (tools/tools.mk)
+set hold_repair_flags [expr {[info exists ::env(HOLD_REPAIR_FLAGS)] ? $::env(HOLD_REPAIR_FLAGS) : ""}]
 set_thread_count $thread_count
 
 # Read technology, cells and macros
@@ -95,15 +97,28 @@ proc read_constraints {path} {
 }
 
 # Open a saved stage, timed against the built tree from the clock tree on
-proc load_stage {name {tree_built 0}} {
+# With constraints 0 the caller reads them with read_stage_constraints once
+# the wire parasitics are in: the port budgets take as reference the register
+# nearest the mean clock arrival when they are read, and without wires that
+# register was 22 ps early at FF against the routed mean (layout M's ECO),
+# which asked hold delay of every input path and hid setup on it.
+proc load_stage {name {tree_built 0} {constraints 1}} {
     global layout_dir signal_layers clock_layers repair_dont_use
     read_libraries
     read_db $layout_dir/$name.odb
     set ::clock_tree_built $tree_built
-    read_constraints $::env(SDC_FILE)
     set_parasitics
+    if {$constraints} {
+        read_stage_constraints
+    }
     set_routing_layers -signal $signal_layers -clock $clock_layers
     set_dont_use $repair_dont_use
+}
+
+# Read the stage's constraints and say which register the port budgets take
+proc read_stage_constraints {} {
+    read_constraints $::env(SDC_FILE)
+    report_port_reference
 }
 
 # Save a stage
@@ -294,6 +309,84 @@ proc mean_of {arrivals} {
         set sum [expr {$sum + [lindex $arrival 1]}]
     }
     return [expr {$sum / max(1, [llength $arrivals])}]
+}
+
+# Take out hold buffers that the repair left in excess
+# The repair reaches its margin with the kit's delay cells in steps of 13 to
+# 57 ps at FF, and adds buffers endpoint by endpoint, so that a path often
+# ends far over its margin: the crossbar input mx_result0_action[1] took
+# three cells for 101 ps at FF against a need of 52 ps, which cost 190 ps of
+# setup at SS (layout N1). Each buffer that the hold repair inserted goes
+# where the worst hold slack through its output, less its own delay at the
+# fast corner, still leaves floor ps. Timing is updated after each removal.
+proc trim_hold_buffers {floor} {
+    set names [lmap inst [get_cells -quiet hold*] {get_full_name $inst}]
+    set removed 0
+    set kept 0
+    foreach name $names {
+        set output [get_pins -quiet $name/Y]
+        set input [get_pins -quiet $name/A]
+        if {$output eq "" || $input eq "" || [[ord::get_db_block] findInst $name] eq "NULL"} {
+            continue
+        }
+        if {[[[ord::get_db_block] findInst $name] isDoNotTouch]} {
+            incr kept
+            continue
+        }
+        set slack [get_property $output slack_min]
+        if {$slack < $floor} {
+            incr kept
+            continue
+        }
+        set delay [expr {max([get_property $output arrival_min_rise] - [get_property $input arrival_min_rise],
+            [get_property $output arrival_min_fall] - [get_property $input arrival_min_fall])}]
+        if {$slack - $delay < $floor} {
+            incr kept
+            continue
+        }
+        remove_buffers $name
+        incr removed
+    }
+    puts [format "hold trim: %d of %d hold buffers taken out, %d kept, floor %.1f ps" $removed [llength $names] $kept $floor]
+    return $removed
+}
+
+# Name the registers that the port budgets count from, with their clock
+# arrival at the slow corner against the mean of all registers of the clock
+proc report_port_reference {} {
+    global layout_dir
+    if {!$::clock_tree_built} {
+        return
+    }
+    set written $layout_dir/port_reference.sdc
+    write_sdc $written
+    set channel [open $written]
+    set text [read $channel]
+    close $channel
+    file delete $written
+    set names {}
+    foreach {match name} [regexp -all -inline {reference_pin \[get_pins (\{[^\}]+\}|[^ \]]+)\]} $text] {
+        lappend names [lindex $name 0]
+    }
+    set names [lsort -unique $names]
+    if {[llength $names] == 0} {
+        error "no port budget has a reference register with the tree built"
+    }
+    foreach name $names {
+        set pin [get_pins $name]
+        set clock [get_full_name [lindex [get_property $pin clocks] 0]]
+        set all {}
+        foreach other [get_pins -hierarchical */CLK] {
+            set other_name [get_full_name $other]
+            if {[string match clockgate* $other_name] || [string match *u_icg/* $other_name]
+                || $clock ni [lmap c [get_property $other clocks] {get_full_name $c}]} {
+                continue
+            }
+            lappend all [list $other_name [get_property $other arrival_max_rise]]
+        }
+        puts [format "port budgets: %s counts from %s at %.1f ps, mean of %d registers %.1f ps" \
+            $clock $name [get_property $pin arrival_max_rise] [llength $all] [mean_of $all]]
+    }
 }
 
 # Report the spread of clock arrival at the registers on port paths, from

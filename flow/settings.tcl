@@ -47,6 +47,9 @@ set place_density 0.62
 # A fine gate drives its registers as a leaf of the tree where they lie
 # within this span (x plus y, um), and keeps a tree below it otherwise.
 set fine_gate_reach 60.0
+# Clock slew at the registers at SS that a clock gate may give, for the
+# specification's 45 ps aim at TT (ps); the routed ECO gives a gate over it a stronger cell
+set clock_slew_aim_ss 57.0
 # A free leaf with this many pins or fewer joins the nearest free leaf
 # within this distance (x plus y, um) and this difference in arrival (ps)
 set leaf_merge_pins 4
@@ -67,6 +70,10 @@ set repair_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_SL}
 set port_gate_limit 40.0
 set weak_driver_reach 50.0
 
+# Hold buffers are taken out after the functional hold repair wherever the
+# worst hold slack through one, less its delay, keeps this much (ps): the
+# repair's 8 ps margin and 4 ps for the wires of the nets joined again
+set hold_trim_floor 12.0
 # Delay cells that hold repair may add
 set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
     HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
