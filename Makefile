@@ -162,6 +162,13 @@ ifneq ($(METAL_ECO),)
 include flow/metal_eco.mk
 endif
 
+# The bench's latency run on the RTL at core periods around 1.111 ns: for which
+# phases of the fabric crossing its two queue-depth passes peak equally
+# (runs/latency_phase.txt is this target's output)
+.PHONY: latency-phase
+latency-phase: $(TB_DIR)/verilator/$(TB_TOP)
+	bash scripts/latency_phase.sh $<
+
 # Whole sign-off: layout to GDS, the sign-off command on every check, then the project's scripts
 .PHONY: signoff
 signoff: $(SYNTH_NETLIST) $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/8_final.rpt release-1.2
