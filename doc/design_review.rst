@@ -7,7 +7,9 @@ design as it stands. DR-15 to DR-22 came from a review of the changed
 credit and queue rules of DR-13, made against the requirements and the
 changed sections of the specification only, before the RTL was changed.
 DR-24 to DR-32 came from reading release 1.2's layout and the trial
-layouts and release build of release 2.0. Each finding below gives the case that failed or could
+layouts and release build of release 2.0, and DR-33 to DR-35 from reading
+the paths of that release build (layout M) and of the trial layouts after
+it. Each finding below gives the case that failed or could
 fail, its severity, the fix or the rule that the specification now carries,
 and the test or run that covers it.
 Bench runs are named by their plusargs (``test=NAME``), and runs of the flow
@@ -283,11 +285,14 @@ by their record in ``runs/``.
      - ``make gate-enables``, ``make test-gate-enables``
    * - DR-27
      - One register alone on a leaf 130 um from its buffer put clock slew
-       at TT at 55.1 ps of the 60 ps limit.
+       at TT at 55.1 ps of the 60 ps limit; in layout M a fine gate whose
+       six registers span 52 um gave 53.4 ps.
      - minor
      - Fine gates drive their registers as sized leaves, and the wide ones
-       keep a tree and take ``ICGx4``. Target: 45 ps at TT.
-     - sign-off ``clocks`` (``clock_slew_ps``)
+       keep a tree and take ``ICGx4``. The routed ECO gives a clock gate
+       whose registers see more than 57 ps at SS a stronger cell.
+       Target: 45 ps at TT.
+     - sign-off ``clocks`` (``clock_slew_ps``), ``runs/release_2_0.rst``
    * - DR-28
      - ``ERROR`` bit 7 is a spare flop in no scan chain, so its stuck-at
        faults are untested.
@@ -322,12 +327,56 @@ by their record in ``runs/``.
      - sign-off ``electrical``
    * - DR-32
      - The latency run's two queue-depth passes peak at 125 and 126 entries
-       on the final netlist from one start state, which moves the fabric
-       clock crossing by 57 cycles, and the bench wants them equal.
+       on layout M's final netlist from one start state, which moves the
+       fabric clock crossing by 57 cycles, and the bench wants them equal.
+       On the RTL the same comparison fails at 8 of 21 core periods from
+       1.100 to 1.120 ns, 1.113 ns among them, each time with the first
+       results of the pass with the ``STATUS`` read held one cycle longer.
      - minor
-     - The bench is locked at release 1.2's content, so the item is listed
-       in ``tb/pending`` with its reason.
-     - sign-off ``gatesim`` (open)
+     - The comparison is a rule of the bench that holds at some phases of
+       the fabric crossing; the bench is locked at release 1.2's content
+       and stays as it is. Where a final netlist fails it, the item is
+       listed in ``tb/pending`` with this reason.
+     - ``make latency-phase`` (``runs/latency_phase.txt``), sign-off
+       ``gatesim``
+   * - DR-33
+     - The port budgets count from the register nearest the mean clock
+       arrival when the constraints are read, and the stages after the
+       tree read them before any wire parasitics: in layout M the routed
+       ECO counted from a register 22 ps early at FF against the routed
+       mean, so every input path asked 22 ps more hold delay than
+       sign-off's budget.
+     - serious
+     - Each stage that times the built tree reads the constraints once its
+       wires are estimated or extracted, and logs the register it counts
+       from (``flow/lib.tcl``).
+     - ``5_global_route``, ``6_eco`` and ``8_final_report`` logs
+       (``port budgets:`` lines), sign-off ``slack``
+   * - DR-34
+     - The routed ECO's hold repair padded ends that met the 8 ps margin
+       and reached it in steps of 13 to 57 ps at FF: in layout M,
+       ``mx_result0_action[1]`` took three delay cells, 126 ps at FF
+       where 46 ps met both margins on sign-off's timing, and 300 ps at
+       SS, which set the worst
+       setup slack of the block at +15.8 ps. Layout M kept 2,142 hold
+       buffers.
+     - serious
+     - Each hold pass repairs only the ends that miss the margin, and after
+       the functional pass a hold buffer goes where the hold slack through
+       it, less its own delay, keeps 12 ps (``flow/eco.tcl``).
+     - ``scripts/cell_growth.py`` (hold buffers by class), sign-off
+       ``slack``, ``runs/release_2_0.rst``
+   * - DR-35
+     - The ECO's hold passes in scan shift also repair the functional
+       ports' paths, whose functional setup they do not see: in a trial
+       (N5) the last shift pass put two delay cells on the shared input
+       segment of ``mx_result1_table[3]`` and left its functional setup
+       at -2.7 ps on the flow's timing.
+     - serious
+     - With only the ends that miss repaired, the functional pass meets
+       the margin on those paths first, and the shift passes add 3 and a
+       few buffers (DR-34).
+     - ``6_eco`` log, sign-off ``slack`` in both modes
 
 Every bench run named above passes on the RTL and on the synthesized and
 routed netlists of release 1.0 (layout J, sign-off's ``bench`` and

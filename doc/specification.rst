@@ -527,7 +527,12 @@ are taken off the register tree before it is built and hang on buffers
 beside the macros, fed from the nearest free leaf's input.
 
 Clock slew at the registers must stay within 45 ps at TT, the limit that
-sign-off applies being 60 ps.
+sign-off applies being 60 ps. A fine gate drives its registers over its
+own wire, and a wide leaf can exceed that aim: the routed ECO gives any
+clock gate whose registers see more than 57 ps of clock slew at SS the
+first of ``ICGx4`` in LVT, ``ICGx5`` and ``ICGx5`` in LVT that brings them
+within it (five gates in release 2.0, ``clockgate$_565`` among them, whose
+six registers span 52 um).
 
 .. _spec-scan:
 
@@ -584,15 +589,28 @@ Each repair runs where the parasitics show the need it answers.
      - A buffer beside each scan flop for its loads beyond 50 um, slew
        and capacitance with 20% in hand, setup with 5 ps in hand, hold in
        both modes to 8 ps with 30 ps of setup kept and the delay cells
-       free, then slew again with 30% in hand. Port paths get 6 ps more
-       hold. Late port registers get LVT clock gates and move one buffer
-       up their branch.
+       free, then slew again with 30% in hand. Each hold pass repairs
+       only the ends that miss the margin, and after the functional pass
+       each hold buffer goes where the hold slack through it, less its own
+       delay, keeps 12 ps. Port paths get 6 ps more hold. Late port
+       registers get LVT clock gates and move one buffer up their branch,
+       and clock gates with slow edges a stronger cell.
      - Extracted parasitics show the real need. Sign-off's aim is 5 ps of
        hold at FF after the 8 ps uncertainty, and it read 2 ps less than
        this stage. A top's flat timing can read up to 6 ps less at the
        ports. The scan flops may not be resized, and the nets that hold
        repair changes are estimated here and read up to a quarter more
-       slew once routed.
+       slew once routed. The repair reaches its margin in steps of 13 to
+       57 ps at FF and pads ends that meet it unless told not to, which
+       in layout M left 2,142 hold buffers where about 400 do.
+
+The port budgets count from the register nearest the mean clock arrival
+at the time the constraints are read. Every stage that times the built
+tree therefore reads them once the wires are estimated or extracted, and
+logs the register it counts from. Read before any wire, as they were up to
+layout M, the budgets counted from a register 22 ps early at FF against
+the routed mean, which added 22 ps to the hold need of every input path at
+the ECO.
 
 Hold repair keeps 30 ps of setup, so that no hold cell goes on a wire whose
 late path it would break. Where a hold-critical register and a late path
