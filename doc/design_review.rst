@@ -272,9 +272,11 @@ by their record in ``runs/``.
      - Fine gates are leaves of the tree, every coarse gate hangs on a
        tile buffer two cells below the port with a chain after it, and
        small free leaves are merged (specification, "Clock tree").
-       Targets: at most three cells, at most 62 trunk buffers.
+       Targets: at most three cells, at most 62 trunk buffers. Layout
+       P: every coarse gate two or three cells deep; the trunk at 79
+       buffers stays open.
      - ``4_clock_tree`` log, ``scripts/cell_growth.py``, ``make
-       gate-enables``, ``runs/release_2_0.rst``
+       gate-enables``, ``runs/release_2_0.rst`` (trunk open)
    * - DR-26
      - A coarse gate lifted towards the root takes its enable from a flop
        clocked at the full latency, so the enable path loses about 250 ps.
@@ -286,7 +288,7 @@ by their record in ``runs/``.
    * - DR-27
      - One register alone on a leaf 130 um from its buffer put clock slew
        at TT at 55.1 ps of the 60 ps limit; in layout M a fine gate whose
-       six registers span 52 um gave 53.4 ps.
+       six registers span 52 um gave 53.4 ps (layout P: 44.4 ps).
      - minor
      - Fine gates drive their registers as sized leaves, and the wide ones
        keep a tree and take ``ICGx4``. The routed ECO gives a clock gate
@@ -374,8 +376,8 @@ by their record in ``runs/``.
        at -2.7 ps on the flow's timing.
      - serious
      - With only the ends that miss repaired, the functional pass meets
-       the margin on those paths first, and the shift passes add 3 and a
-       few buffers (DR-34).
+       the margin on those paths first, and the shift passes add 3 buffers
+       and none in layout P (DR-34).
      - ``6_eco`` log, sign-off ``slack`` in both modes
 
 Every bench run named above passes on the RTL and on the synthesized and

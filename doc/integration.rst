@@ -425,8 +425,9 @@ models must lie within **200 ps** of release 1.2's, at every corner, and
 tolerance follows the moves that two trial layouts of release 2.0 showed
 before the release run, up to 176 ps and 198 ps at SS on clock-to-output
 arcs of ``dp_*`` outputs, against 125 ps between releases 1.0 and 1.1.
-Release 2.0's own arcs moved by up to 171.2 ps at SS (the setup arc of
-``pd_admit_id[6]``) and 98.6 ps at FF (``runs/release_2_0.rst``). Every arc still meets its port budget at every corner,
+Release 2.0's own arcs moved by up to 175.8 ps at SS (the setup arc of
+``mx_result0_action[1]``, which fell as the hold cells on that input were
+taken out) and 106.4 ps at FF (``runs/release_2_0.rst``, layout P). Every arc still meets its port budget at every corner,
 which ``make check-handoff`` checks as well, so a chip that was timed
 against the budgets needs no other change than new timing. A chip closed
 against release 1.2's own arcs with less margin than 200 ps must be

@@ -503,10 +503,11 @@ has three parts.
        SS, so the chain is gated with the registers it delays.
    * - Free-running tree
      - The registers on the free clock, the fine gates on it and the SRAM
-       clock buffers. A leaf with eight pins or fewer joins the nearest
-       leaf within 40 um whose output arrives within 8 ps of its own, so
-       the trunk holds no leaf for one or two scattered flops. It must
-       hold at most 62 buffers, the SRAM buffers aside.
+       clock buffers. A leaf that drives flops alone, four pins or fewer,
+       joins the nearest leaf within 40 um whose output arrives within
+       8 ps of its own, so the trunk holds no leaf for one or two
+       scattered flops. It must hold at most 62 buffers, the SRAM buffers
+       aside; release 2.0 has 79 (``runs/release_2_0.rst``).
 
 Fine gates clock about six registers each, often spread over a whole unit.
 Each is a leaf of the tree and drives its registers itself, as ``ICGx2``

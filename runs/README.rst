@@ -285,6 +285,24 @@ area, with the core at 44,125 um2 since the outline was frozen.
      - not recorded
      - pass
      - 11,218
+   * - Trials N1 to N10, ``release_2_0.rst``
+     - 811995d to f7cc499, with edits between them
+     - routed ECO and clock tree changes in the development build; N6 and N8 with sign-off's slack, electrical and gatesim runs
+     - +61.6 to +66.4 (N8, N6); the rest flow
+     - 0
+     - +7.8 to +8.2 (N6, N8)
+     - not recorded
+     - 0 router
+     - not recorded
+   * - Layout P, ``release_2_0.rst``
+     - f7cc499
+     - clean checkout, release 1.2 rebuilt, release 2.0 to GDS, whole sign-off with ``--record`` (PASS), project scripts, release run (SIGNOFF PASS, 31 passed, ``record`` and ``frozen`` among them), hand-off views
+     - +61.6
+     - 0
+     - +7.8
+     - not recorded
+     - pass
+     - 11,154
 
 From layout J on, the overflow column gives the area of the gcells that the
 global router's congestion report lists after its last repair, as a share of

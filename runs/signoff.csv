@@ -14,16 +14,16 @@ issue_engine,bench_random_latency_interval,11.94
 issue_engine,bench_residence_max,408
 issue_engine,bench_residence_mean,309.4
 issue_engine,bench_residence_min,203
-issue_engine,cell_area_um2,11218
+issue_engine,cell_area_um2,11154.4
 issue_engine,core_area_um2,44125
 issue_engine,die_area_um2,45995.7
 issue_engine,excepted_endpoints,8092
 issue_engine,exceptions,12
-issue_engine,hold_slack_ns,0.007898
+issue_engine,hold_slack_ns,0.007843
 issue_engine,max_delays_ns,1.111
 issue_engine,period_ns,1.111
-issue_engine,power_mw,58.6073
-issue_engine,setup_slack_ns,0.015822
+issue_engine,power_mw,58.5805
+issue_engine,setup_slack_ns,0.061612
 issue_engine,synth_cells,57879
 issue_engine,timed_endpoints,66730
-issue_engine,wire_length_um,918582
+issue_engine,wire_length_um,915901
