@@ -49,6 +49,13 @@ Commands and times
    * - P: ``make spare-leakage``
      - under 1 min
      - 833 spare cells leak 1.326 uW of the block's 1,533 uW at SS
+   * - P repeated: ``make -j2 signoff`` in a fresh checkout of commit
+       ``51ac076``, which holds P's record, with an empty build folder
+     - 69 min
+     - final DEF equal to P's byte for byte; SIGNOFF PASS, 31 passed,
+       ``record`` (30 of 30 figures within 2% of the committed
+       ``runs/signoff.csv``) and ``frozen`` among them; the ten project
+       scripts passed; the release run was not repeated there
    * - ``make release-1.0`` in P's build folder
      - 12.6 min
      - final DEF equal to release 1.0's rebuild, SHA-256
@@ -698,9 +705,9 @@ sign-off on the layouts that sign-off ran (T1, T11, M).
 Not checked
 -----------
 
-Layout P was not repeated in a second clean checkout; its final DEF equals
-trial N8's byte for byte, built in the development folder from the same
-inputs. The reading of the latency run's queue comparison rests on the
+The release run was not repeated on the second clean checkout (commit
+``51ac076``), whose whole sign-off run, with the record and frozen checks,
+passed on a final DEF equal to P's. The reading of the latency run's queue comparison rests on the
 RTL runs at 21 periods and the logs, not on a proof, and the run's result
 on a netlist depends on its start state and the crossing's phase. The hold
 need figures are placement estimates at FF. The rebuilt free tree and the

@@ -86,7 +86,10 @@ faults`, its record check (30 of 30 figures) among the passes
 The frozen check against release 1.2's final layout passed (0 changes on
 ports, pins, pin order and outline). The project's ten scripts pass, and so
 does `make handoff` with every view check, the port arcs against release
-1.2's among them. In the same build, `make release-1.0` rebuilt release
+1.2's among them. `make -j2 signoff` in a second fresh checkout, of commit
+51ac076, which holds P's record, gave a final DEF equal to P's and
+`SIGNOFF PASS issue_engine: 31 passed`, its record check against the
+committed figures among them. In P's build, `make release-1.0` rebuilt release
 1.0's final DEF with its recorded SHA-256, and `make release-1.2` rebuilt
 releases 1.2 and 1.1 byte for byte. Local CI passed its 17 steps with an
 empty HOME for commit f7cc499 in 18.9 minutes, beside the release run.
