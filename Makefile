@@ -162,12 +162,30 @@ ifneq ($(METAL_ECO),)
 include flow/metal_eco.mk
 endif
 
-# The bench's latency run on the RTL at core periods around 1.111 ns: for which
-# phases of the fabric crossing its two queue-depth passes peak equally
-# (runs/latency_phase.txt is this target's output)
+# The bench's latency run on the RTL at core periods around 1.111 ns, with the
+# peaks of its queue-depth passes (runs/latency_phase.txt is this target's output)
 .PHONY: latency-phase
 latency-phase: $(TB_DIR)/verilator/$(TB_TOP)
 	bash scripts/latency_phase.sh $<
+
+# Every bench run on the RTL at 21 core periods around each speed grade's
+# period, fabric clock fixed: every run must pass and every figure in cycles
+# must match its value at 1.111 ns. BENCH_PHASE_TABLE=runs/bench_phase.txt
+# writes the committed table.
+BENCH_PHASE_TABLE ?= build/bench_phase/table.txt
+BENCH_PHASE_FLAGS ?=
+BENCH_PHASE_JOBS ?= $(shell nproc)
+.PHONY: bench-phase
+bench-phase: $(TB_DIR)/verilator/$(TB_TOP)
+	@mkdir -p $(dir $(BENCH_PHASE_TABLE))
+	python3 scripts/bench_phase.py $< --runs "$(TB_RUNS)" --jobs $(BENCH_PHASE_JOBS) --logs build/bench_phase/logs \
+	    --table $(BENCH_PHASE_TABLE) --commit "$$(bash scripts/source_commit.sh $(RTL_FILES) $(TB_FILES) $(TB_MODELS))" $(BENCH_PHASE_FLAGS)
+
+# The latency run's queue-depth checks against releases moved off their place:
+# each must fail with its own message, and a move of whole frames must pass
+.PHONY: test-queue-checks
+test-queue-checks: $(TB_DIR)/verilator/$(TB_TOP)
+	bash scripts/queue_check_spoil.sh $<
 
 # Whole sign-off: layout to GDS, the sign-off command on every check, then the project's scripts
 .PHONY: signoff

@@ -38,6 +38,8 @@ mkdir -p build/ci
 step "sign-off function group" signoff_partial build/ci/function.log \
     --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 step "mutants of the ERROR bit 7 lines" make --no-print-directory line-mutants
+step "every bench run at 42 core periods" make --no-print-directory bench-phase
+step "queue-depth checks fail on moved releases" make --no-print-directory test-queue-checks
 step "four-state check after reset" make --no-print-directory xcheck
 step "queue depth proof" make --no-print-directory formal
 
