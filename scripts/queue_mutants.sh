@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
-# Mutants of the queue, credit and STATUS lines, on the latency run alone,
-# with the bench of the working tree or of a given commit. Comparing the
-# verdicts of two benches shows what each one's queue-depth checks catch.
+# Mutants of the queue, credit and STATUS lines, each on the latency run
+# first and then the stray and same-bank runs, with the bench of the working
+# tree or of a given commit. Comparing the verdicts of two benches shows what
+# each one's queue-depth and credit checks catch.
 # Runs scripts/line_mutants.sh with its own table of mutants; its exit status
 # is line_mutants.sh's (1 when a mutant is not caught).
 set -u -o pipefail
@@ -12,17 +13,17 @@ AQ=rtl/action_queue.sv
 PL=rtl/prog_loader.sv
 
 extra=$(cat <<LIST
-q_depth_127::$AQ::assign accept0 = context_ok[0] & (count_q < 8'(DEPTH));::assign accept0 = context_ok[0] & (count_q < 8'(DEPTH - 1));::latency
-q_port1_full_early::$AQ::((count_q < 8'(DEPTH - 1)) |::((count_q < 8'(DEPTH - 2)) |::latency
-q_port1_full_late::$AQ::((count_q < 8'(DEPTH - 1)) |::((count_q < 8'(DEPTH)) |::latency
-credit_pick_at_3::$AQ::credit_next_ok = (free_q >= 8'd4);::credit_next_ok = (free_q >= 8'd3);::latency
-credit_pick_at_5::$AQ::credit_next_ok = (free_q >= 8'd4);::credit_next_ok = (free_q >= 8'd5);::latency
-credit_return_pick_at_3::$AQ::credit_next_ok = (credit_up >= 8'd4);::credit_next_ok = (credit_up >= 8'd3);::latency
-credit_one_pick_at_4::$AQ::credit_next_ok = (free_q >= 8'd5);::credit_next_ok = (free_q >= 8'd4);::latency
-credit_two_picks_at_5::$AQ::credit_next_ok = (free_q >= 8'd6);::credit_next_ok = (free_q >= 8'd5);::latency
-credit_count_130::$AQ::assign credit_up = (free_q == 8'(CREDITS)) ? 8'(CREDITS) : free_q + 8'd1;::assign credit_up = (free_q >= 8'(CREDITS - 1)) ? 8'(CREDITS - 1) : free_q + 8'd1;::latency
-status_credits_plus_one::$PL::register_rdata[23:16] = free_credits;::register_rdata[23:16] = free_credits + 8'd1;::latency
-status_credits_seven_bits::$PL::register_rdata[23:16] = free_credits;::register_rdata[22:16] = free_credits[6:0];::latency
+q_depth_127::$AQ::assign accept0 = context_ok[0] & (count_q < 8'(DEPTH));::assign accept0 = context_ok[0] & (count_q < 8'(DEPTH - 1));::latency,stray,same_bank
+q_port1_full_early::$AQ::((count_q < 8'(DEPTH - 1)) |::((count_q < 8'(DEPTH - 2)) |::latency,stray,same_bank
+q_port1_full_late::$AQ::((count_q < 8'(DEPTH - 1)) |::((count_q < 8'(DEPTH)) |::latency,stray,same_bank
+credit_pick_at_3::$AQ::credit_next_ok = (free_q >= 8'd4);::credit_next_ok = (free_q >= 8'd3);::latency,stray,same_bank
+credit_pick_at_5::$AQ::credit_next_ok = (free_q >= 8'd4);::credit_next_ok = (free_q >= 8'd5);::latency,stray,same_bank
+credit_return_pick_at_3::$AQ::credit_next_ok = (credit_up >= 8'd4);::credit_next_ok = (credit_up >= 8'd3);::latency,stray,same_bank
+credit_one_pick_at_4::$AQ::credit_next_ok = (free_q >= 8'd5);::credit_next_ok = (free_q >= 8'd4);::latency,stray,same_bank
+credit_two_picks_at_5::$AQ::credit_next_ok = (free_q >= 8'd6);::credit_next_ok = (free_q >= 8'd5);::latency,stray,same_bank
+credit_count_130::$AQ::assign credit_up = (free_q == 8'(CREDITS)) ? 8'(CREDITS) : free_q + 8'd1;::assign credit_up = (free_q >= 8'(CREDITS - 1)) ? 8'(CREDITS - 1) : free_q + 8'd1;::latency,stray,same_bank
+status_credits_plus_one::$PL::register_rdata[23:16] = free_credits;::register_rdata[23:16] = free_credits + 8'd1;::latency,stray,same_bank
+status_credits_seven_bits::$PL::register_rdata[23:16] = free_credits;::register_rdata[22:16] = free_credits[6:0];::latency,stray,same_bank
 LIST
 )
 only=$(printf '%s\n' "$extra" | sed 's/::.*//' | paste -sd, -)
