@@ -7,9 +7,11 @@ design as it stands. DR-15 to DR-22 came from a review of the changed
 credit and queue rules of DR-13, made against the requirements and the
 changed sections of the specification only, before the RTL was changed.
 DR-24 to DR-32 came from reading release 1.2's layout and the trial
-layouts and release build of release 2.0, and DR-33 to DR-35 from reading
+layouts and release build of release 2.0, DR-33 to DR-35 from reading
 the paths of that release build (layout M) and of the trial layouts after
-it. Each finding below gives the case that failed or could
+it, DR-36 and DR-37 from running every bench run at core periods around
+1.000 and 1.111 ns (``make bench-phase``), and DR-38 from mutants of the
+queue, credit and ``STATUS`` lines (``make queue-mutants``). Each finding below gives the case that failed or could
 fail, its severity, the fix or the rule that the specification now carries,
 and the test or run that covers it.
 Bench runs are named by their plusargs (``test=NAME``), and runs of the flow
@@ -333,14 +335,21 @@ by their record in ``runs/``.
        fabric clock crossing by 57 cycles, and the bench wants them equal.
        On the RTL the same comparison fails at 8 of 21 core periods from
        1.100 to 1.120 ns, 1.113 ns among them, each time with the first
-       results of the pass with the ``STATUS`` read held one cycle longer.
+       results of the pass with the ``STATUS`` read held one cycle longer:
+       the bench released them when the read ended, which the crossing
+       moves by a core cycle, so the release met another frame cycle.
      - minor
-     - The comparison is a rule of the bench that holds at some phases of
-       the fabric crossing; the bench is locked at release 1.2's content
-       and stays as it is. Where a final netlist fails it, the item is
-       listed in ``tb/pending`` with this reason.
-     - ``make latency-phase`` (``runs/latency_phase.txt``), sign-off
-       ``gatesim``
+     - The pass with the read releases the held results eight whole frames
+       after the last credit goes out, whatever the read's end, and fails
+       if the read has not ended by then. The plain pass must reach 126
+       entries, both passes must drop nothing, and the second must go
+       through the plain pass's depths cycle for cycle
+       (:ref:`spec-queue-runs`).
+     - ``make bench-phase`` (``runs/bench_phase.txt``: every run at 42
+       core periods), ``make test-queue-checks`` (each check fails on a
+       moved release), the mutant draws of ``runs/bench_mutants.rst``,
+       sign-off ``bench`` and ``gatesim`` on layout P with this bench
+       (``runs/release_2_0.rst``, sign-off with the bench of ``e51f87a``)
    * - DR-33
      - The port budgets count from the register nearest the mean clock
        arrival when the constraints are read, and the stages after the
@@ -379,6 +388,43 @@ by their record in ``runs/``.
        the margin on those paths first, and the shift passes add 3 buffers
        and none in layout P (DR-34).
      - ``6_eco`` log, sign-off ``slack`` in both modes
+   * - DR-36
+     - The workload run's readbacks in traffic go at the bus clock, and
+       the run wanted at least 40 of them within a fixed 122 packets. At
+       core periods from 0.990 to 0.996 ns and at 1.004 and 1.005 ns only
+       38 or 39 fit, and the run failed with ``too few readbacks``.
+     - minor
+     - The run tops up its traffic, a context's worth of packets at a
+       time, until 40 readbacks have gone, then lets it drain; the rest
+       of its checks are unchanged.
+     - ``test=workload`` in ``make bench-phase``
+   * - DR-37
+     - The bench set a fabric clock phase against the asked core period,
+       while the simulator rounds each half period of the core clock to a
+       picosecond (1.111 ns runs at 1.112 ns). The same request then gave
+       phases a picosecond or two apart, and at 1.103 ns the core reset
+       run's read at the offset found by its own probe met the drain on
+       the second try and failed.
+     - minor
+     - The phase is set in whole picoseconds of the core period as it
+       runs, counted from the rise after next, so the same request gives
+       the same phase every time.
+     - ``test=core_reset`` and ``test=stray``, which set phases, in
+       ``make bench-phase``
+   * - DR-38
+     - No bench run met a single pick and a credit return together on a
+       free-credit count of four, nor picked on four credits by a count at
+       rest: the mutant that asks five credits in the first case
+       (``credit_pick_at_5`` of ``make queue-mutants``) passed every run,
+       and the one that picks on three there was caught only by
+       ``test=same_bank``.
+     - minor
+     - The latency run picks on four credits after four held results
+       return to a disabled engine, and picks with one match port at the
+       credit edge while held results return one at a time at drawn gaps
+       (:ref:`spec-queue-runs`).
+     - ``test=latency``, ``make queue-mutants``
+       (``runs/bench_mutants.rst``)
 
 Every bench run named above passes on the RTL and on the synthesized and
 routed netlists of release 1.0 (layout J, sign-off's ``bench`` and

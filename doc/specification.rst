@@ -1586,6 +1586,79 @@ and the queue holds at most about 64 entries in this overlap.
 ``STATUS.idle`` needs the queue, the input stage and the store stages empty
 as well as all 131 credits free, so it stays low while they are read.
 
+.. _spec-queue-runs:
+
+Queue-depth runs of the bench
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The latency run (``test=latency``) takes the queue to the first boundary
+case above in two passes, then to the second with one copy of a held result.
+In each pass the crossbar holds every result until all 131 credits are out,
+then returns the held results two a cycle, oldest first, with the result of
+each new request behind them, so that the queue gains an entry a cycle until
+the results in flight run out. The 12-cycle frame of the pass ties each pick
+to a slot, and so to a frame cycle.
+
+* The plain pass releases the held results as soon as the last credit is
+  out. It shows the boundary: the queue reaches 126 entries and no more, no
+  result is dropped, and every action word leaves in arrival order. The
+  bench checks the first two at the end of the pass, and the reference
+  model checks each action word against the head of its own queue in every
+  cycle.
+* The second pass reads ``STATUS`` while every credit is out. It shows that
+  the read reports 0 free credits and leaves the engine as it was: from the
+  release on, the queue goes through the same depths, cycle for cycle, as in
+  the plain pass, and drops nothing.
+
+What the interface fixes and what it leaves free when a ``STATUS`` read
+meets held results:
+
+* Fixed: from the cycle in which the last credit goes out until results
+  return, the engine has no output and nothing in it changes but its frame
+  cycle. A read has no effect on the core, its free-credit field is the
+  count of one core cycle inside the transfer, and its data phase takes
+  about 8 to 10 ``fabric_clk`` cycles (:doc:`interface`, AHB timing).
+* Free: the core cycle in which the read ends. The command and its response
+  each cross a two-register synchronizer, so the end of the read moves by a
+  core cycle with the phase of the two clocks. A release tied to the end of
+  the read therefore meets a frame cycle that moves with that phase, and the
+  picks after it reach a peak of 125 or 126 entries. A bench that compares
+  the two passes after such a release gives a verdict that moves with the
+  phase (DR-32).
+
+The bench therefore starts the read as the last credit goes out and releases
+the held results a fixed eight frames (96 cycles) later, whatever the phase,
+and fails if the read has not ended by then. Over the phase sweep of
+``make bench-phase`` the read ended 17 to 23 cycles after the last credit
+went out, at core periods from 0.990 to 1.121 ns. The release then meets the
+same state and the same frame cycle as in the plain pass, so the plain
+pass's depths are an exact prediction: a peak one entry too high or too low,
+or one depth off in any cycle, fails. The first results of this pass wait up
+to 175 cycles, past the 100 cycles that the crossbar promises, so the bench
+lifts its own latency bound for this pass only; the engine itself bounds no
+result latency. ``make test-queue-checks`` moves each release off its place
+and sees each check fail with its own message, while a move of whole frames
+passes.
+
+Two more cases of the latency run hold the rule of four free credits at its
+edge, where the reference model wants a pick in every cycle that starts with
+four or more free credits by the count and an eligible context, and none
+below:
+
+* With every credit out the engine is disabled, four held results return
+  and the engine is enabled again. The first pick after the alignment meets
+  a count that has stood at four with no request and no return since.
+* A program with port 1's slots empty picks at most once a cycle, so its
+  picks stop with three credits free. Held results then return one at a
+  time, 240 of them at gaps drawn from one to four cycles, and the count
+  hovers around four with a single pick and a return meeting in every
+  combination, a pick and a return together on a count of four among them.
+
+Each case sets up its state from a drained engine and waits for it on the
+core clock, so the cycle in which a bus write reaches the core moves only
+the time at which the case starts; ``make bench-phase`` finds both passing
+at every period.
+
 Measured rate
 ^^^^^^^^^^^^^
 

@@ -4,7 +4,8 @@
 Each pair is the sign-off's mutants/mutants.csv from one draw (one --seed)
 run with the old bench and with the new one on the same RTL, so the two files
 list the same mutants under the same numbers. A mutant is killed when its
-verdict is 'caught' or 'hung'. Prints one table for each draw and exits 1
+verdict is 'caught' or 'hung'; 'survived', 'equivalent' and 'set aside' are
+not kills, and any other verdict is a problem. Prints one table for each draw and exits 1
 when a mutant that the old bench killed survives the new one, when the two
 files of a pair list different mutants, or when a file can't be read.
 """
@@ -16,7 +17,9 @@ import sys
 sys.dont_write_bytecode = True
 
 KILLED = {"caught", "hung"}
-KNOWN = KILLED | {"survived"}
+# Replaced mutants stay listed: "equivalent" (a proof shows no output change)
+# and "set aside" (a change only at idle RAM pins or a held test pin)
+KNOWN = KILLED | {"survived", "equivalent", "set aside"}
 
 
 def read(path):
@@ -36,7 +39,10 @@ def read(path):
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("pairs", nargs="+", help="LABEL=OLD.csv,NEW.csv for each draw")
+    parser.add_argument("--header", action="append", default=[], help="a line to print first, as '# TEXT'")
     arguments = parser.parse_args()
+    for line in arguments.header:
+        print(f"# {line}")
 
     problems = []
     totals = {"old": 0, "new": 0, "both": 0, "mutants": 0}
