@@ -303,6 +303,15 @@ area, with the core at 44,125 um2 since the outline was frozen.
      - not recorded
      - pass
      - 11,154
+   * - Layout P with the bench of e51f87a, ``release_2_0.rst``
+     - e51f87a
+     - clean checkout, release 1.2 rebuilt, release 2.0 to GDS (P's final DEF byte for byte), whole sign-off with the new bench (SIGNOFF PASS, 31 passed, ``record`` and ``frozen`` among them), project scripts
+     - +61.6
+     - 0
+     - +7.8
+     - not recorded
+     - pass
+     - 11,154
 
 From layout J on, the overflow column gives the area of the gcells that the
 global router's congestion report lists after its last repair, as a share of
@@ -311,3 +320,11 @@ the die. Layout H7, rebuilt, reads 0.42% by that count.
 The sign-off figures of layout C come from the run recorded as the probe in
 ``place.rst``, which left out the function group. Layout C was made from the
 RTL before the idle gating change, so it was not carried on.
+
+Bench records: ``bench_phase.txt`` and ``bench_phase_fine.txt`` (every bench
+run at core periods around 1.111 and 1.000 ns, from ``make bench-phase``),
+``latency_phase.txt`` (the latency run's queue peaks, from ``make
+latency-phase``), ``bench_mutants.rst`` (the old and the new bench on
+sign-off's mutant draws and on the queue mutants) and
+``bench_mutants_kills.txt`` (every drawn mutant with both verdicts, from
+``scripts/mutant_kills.py``).

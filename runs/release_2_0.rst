@@ -61,9 +61,34 @@ Commands and times
      - final DEF equal to release 1.0's rebuild, SHA-256
        ``a1594b3fe20ccc40``...; release 1.1 was rebuilt byte for byte
        inside ``make release-1.2``
-   * - ``make latency-phase`` (RTL bench, 21 core periods)
+   * - ``make latency-phase`` (RTL bench, 21 core periods), on the bench of
+       ``78b59ac``
      - under 1 min
-     - table in ``latency_phase.txt``, below
+     - 8 of 21 periods failed the old queue comparison, below;
+       ``latency_phase.txt`` now holds the run on the bench of ``e51f87a``
+   * - P with the new bench: ``make -j2 signoff`` in a fresh checkout of
+       commit ``e51f87a`` with an empty build folder
+     - 74 min
+     - final DEF equal to P's byte for byte; SIGNOFF PASS, 31 passed
+       (antenna, levels and faults not applicable), ``bench`` (16 items)
+       and ``gatesim`` (24 of 24 runs on both netlists) with the new
+       bench, ``record`` (30 of 30 figures within 2% of
+       ``runs/signoff.csv``) and ``frozen`` among them; the ten project
+       scripts passed (``release_2_0_bench_signoff.txt``). Every bench
+       figure equals P's record; ``power_mw`` read 58.88 against P's
+       58.58, because the power check simulates the workload run, whose
+       readback traffic is now topped up (DR-36); ``runs/signoff.csv`` was
+       not written again. The release run was not repeated, as the layout
+       is P's
+   * - Local CI of commit ``15593be`` (``.ci/run`` with an empty HOME) in a
+       fresh checkout, beside that sign-off run
+     - 10.7 min
+     - 19 steps passed, the phase sweep and the moved releases among them
+   * - ``make bench-phase`` on the bench of ``e51f87a``, 42 core periods,
+       and again at 202 periods 0.0002 ns apart
+     - 20 s and 1.7 min on 15 cores
+     - 504 of 504 and 2,436 of 2,436 runs passed, every figure in cycles
+       as at 1.111 ns (``bench_phase.txt``, ``bench_phase_fine.txt``)
    * - Local CI of commit ``f7cc499`` (``.ci/run`` with an empty HOME) in a
        fresh checkout, beside the release run
      - 18.9 min
@@ -106,10 +131,25 @@ holds at some phases of the fabric clock crossing, not one of the
 interface. Seed 2's start state moved M's run by 57 core cycles against the
 frames, into such a phase.
 
-Layout P's netlists pass every ``gatesim`` run, seed 2 included, so
-``tb/pending`` lists nothing. The bench is locked at release 1.2's content
-and stays as it is, so another netlist can meet that phase again; the item
-would then be listed with this reason (``design_review.rst``, DR-32).
+Layout P's netlists passed every ``gatesim`` run of that bench, seed 2
+included, so ``tb/pending`` listed nothing.
+
+The bench has since been made exact at every phase (commit ``45c5cd8``,
+``design_review.rst`` DR-32, and the specification's queue-depth runs).
+The pass with the ``STATUS`` read now starts the read as the last credit
+goes out and releases the held results eight whole frames later, whatever
+the read's end; the read ended 17 to 23 cycles after the last credit in
+the phase sweep. The release then meets the plain pass's state and frame
+cycle, and the queue must go through the plain pass's depths cycle for
+cycle; the plain pass must reach 126 entries, and neither may drop a
+result. ``make latency-phase`` now gives 126 and 126 at all 21 periods,
+and ``make bench-phase`` runs every bench run at 42 periods around 1.111 and
+1.000 ns: the old bench failed 24 of its 504 runs (the latency run at 14
+periods, the workload run's readback count at 9 near 1.000 ns, DR-36, and
+the core reset run at 1.103 ns, DR-37), and the new one passes all 504.
+Commit ``e51f87a`` adds two credit-edge cases to the latency run (DR-38).
+``bench_mutants.rst`` shows that the new bench kills every mutant that the
+old one killed, and the sign-off with the new bench is in the table above.
 
 What changed, and why
 ---------------------
@@ -707,9 +747,12 @@ Not checked
 
 The release run was not repeated on the second clean checkout (commit
 ``51ac076``), whose whole sign-off run, with the record and frozen checks,
-passed on a final DEF equal to P's. The reading of the latency run's queue comparison rests on the
-RTL runs at 21 periods and the logs, not on a proof, and the run's result
-on a netlist depends on its start state and the crossing's phase. The hold
+passed on a final DEF equal to P's, nor on the checkout of ``e51f87a``,
+whose layout is P's. The phase sweep runs the RTL bench only; the netlists
+run the new bench at the phases of sign-off's four start states. That the
+pass with the ``STATUS`` read meets the plain pass's state after whole
+frames rests on the RTL's behaviour in the sweep and the reasoning in the
+specification, not on a proof. The hold
 need figures are placement estimates at FF. The rebuilt free tree and the
 taps on a delay line were not tried beyond the attempts above. Why moving
 fine gates to their registers' median (N2 to N4) left the action store's

@@ -26,7 +26,8 @@ picture is drawn by `make floorplan-picture` from the final DEF of layout P.
 
 ## Targets and results
 
-This is **release 2.0**, commit f7cc499: a new set of base layers for
+This is **release 2.0**, built from commit f7cc499 and signed off again
+with the bench of commit e51f87a: a new set of base layers for
 release 1.2's RTL, with release 1.2's outline, ports, pins, pin order and
 supply straps. Its clock tree and repairs were rebuilt from the causes that
 [runs/repair_causes.rst](runs/repair_causes.rst) traced in release 1.2's
@@ -36,9 +37,11 @@ signoff SIGNOFF_FLAGS=--record` in a clean checkout of commit f7cc499 with
 an empty build folder, which rebuilt release 1.2 from its commit byte for
 byte, laid release 2.0 out to GDS, ran the whole sign-off in both modes and
 the project's scripts and wrote [runs/signoff.csv](runs/signoff.csv); then
-`signoff run --release` on the same build. Later commits change only
-documents, records and the picture
-([runs/release_2_0.rst](runs/release_2_0.rst)). Release 1.2's figures stay
+`signoff run --release` on the same build. Later commits change only the
+bench, its scripts, documents, records and the picture
+([runs/release_2_0.rst](runs/release_2_0.rst)); a fresh checkout of
+e51f87a rebuilt P's final DEF byte for byte and passed the whole sign-off
+with the new bench (Status, below). Release 1.2's figures stay
 in [runs/release_1_2.rst](runs/release_1_2.rst) and
 [runs/release_1.2_signoff.csv](runs/release_1.2_signoff.csv). Figures that
 pass through the SRAMs rest on their typical-only views and are estimates.
@@ -71,13 +74,33 @@ pass through the SRAMs rest on their typical-only views and are estimates.
 | One packet per 12 cycles sustained | 12.00 cycles at the maximum crossbar latency of 100 cycles, 11.94 with latencies drawn from 1 to 100 out of order, 9.7 on the workload | yes |
 | Action latency at most 5 cycles | 4 cycles | yes |
 | DRC, LVS, routing | pass, pass, 0 violations | yes |
-| Bench on RTL and both netlists, coverage, mutants | pass (24 of 24 gate-level runs) | yes |
+| Bench on RTL and both netlists, coverage, mutants | pass with the bench of e51f87a (24 of 24 gate-level runs) | yes |
+| One bench verdict at every phase of the fabric crossing, at 1.111 and 1.000 ns | every run passes at 42 core periods (504 of 504) and at 202 (2,436 of 2,436), figures in cycles unchanged | yes |
 | Equivalence, RTL match, crossings, structure, constraints | pass | yes |
 | Scan shift through every chain | pass, 7 chains of 2,101 or 2,102 flops and 1 of 109 | yes |
 
 ## Status
 
-Release 2.0 is **signed off**. In layout P, `make signoff` ended
+Release 2.0 is **signed off**, last with the bench of commit e51f87a:
+`make -j2 signoff` in a fresh checkout of e51f87a with an empty build
+folder rebuilt P's final DEF byte for byte and ended `SIGNOFF PASS
+issue_engine: 31 passed; not applicable: antenna, levels, faults`, the
+bench on the RTL and all 24 gate-level runs on both netlists, the record
+(30 of 30 figures) and the frozen check among the passes, and the ten
+project scripts passed (74 min,
+[runs/release_2_0_bench_signoff.txt](runs/release_2_0_bench_signoff.txt)).
+Every bench figure equals P's record; the power check's figure read 58.88
+mW against the recorded 58.58, since it simulates the workload run, whose
+readback traffic the new bench tops up, so `runs/signoff.csv` was not
+written again and the release run, whose layout is P's, was not repeated.
+The new bench gives one verdict at every phase of the fabric crossing:
+every run passes at 21 core periods around 1.111 ns and 21 around 1.000 ns
+([runs/bench_phase.txt](runs/bench_phase.txt)), where the old bench failed
+24 of the 504 runs, and it kills every mutant that the old one killed
+([runs/bench_mutants.rst](runs/bench_mutants.rst)). Local CI passed its 19
+steps with an empty HOME for commit 15593be in 10.7 minutes.
+
+Before that, in layout P, `make signoff` ended
 `SIGNOFF PASS issue_engine: 30 passed; not applicable: antenna, levels,
 faults, record`, and the release run on the same build ended
 `SIGNOFF PASS issue_engine: 31 passed; not applicable: antenna, levels,
@@ -104,15 +127,6 @@ These items stay open or listed:
   the leaves that drive fine gates (trials N9 and N10) took the trunk to 70
   and 59 but cost 30 ps of setup or put 41 port registers beyond their
   limit ([runs/release_2_0.rst](runs/release_2_0.rst)).
-- **Bench phase.** The latency run compares the queue's peak in two
-  passes, one with a `STATUS` read while every credit is out. On the RTL
-  that comparison fails at 8 of 21 core periods from 1.100 to 1.120 ns,
-  1.113 ns among them, because the read moves the release of the held
-  results by a cycle against the fabric clock (`make latency-phase`,
-  [runs/latency_phase.txt](runs/latency_phase.txt)). Layout P's netlists
-  pass it from every start state that sign-off runs, as layout M's did not
-  from one; the bench is locked at release 1.2's content and stays as it
-  is, so another netlist may meet the same phase again.
 - **Cell count.** 57,879 synthesized, 16% above the planned 50,000,
   because of the 128-entry queue on top of the 32 contexts that the RTL
   freeze fixed.
@@ -121,7 +135,10 @@ These items stay open or listed:
   [doc/integration.rst](doc/integration.rst); a chip must be timed again
   with the new models, as after any base-layer change.
 - **Mutants.** Two of the 50 drawn survive, as in release 1.1 and 1.2
-  ([runs/release.rst](runs/release.rst)).
+  ([runs/release.rst](runs/release.rst)). Four review draws (`--seed 2`
+  to `5`) leave 19 more of their 200, the same under the old bench and the
+  new; none has a test yet
+  ([runs/bench_mutants.rst](runs/bench_mutants.rst)).
 - **Estimates.** Timing through the SRAMs, power and IR rest on the SRAMs'
   typical-only views and their stated 3 mW each. The GDS holds the SRAMs as
   empty cells, which the chip fills from the memory release.
@@ -138,7 +155,7 @@ results kept apart from the checkout.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: sign-off's function checks, the mutants of the bit 7 lines, the four-state check, the queue proof, synthesis, equivalence, placement, the spare stage and its map, the spoiled ECO files, floorplan and early sign-off checks |
+| `make ci` | The test command: sign-off's function checks, the mutants of the bit 7 lines, every bench run at 42 core periods, the queue-depth checks against moved releases, the four-state check, the queue proof, synthesis, equivalence, placement, the spare stage and its map, the spoiled ECO files, floorplan and early sign-off checks |
 | `make kit` | Macro lists without the withdrawn `fakeram7_256x256` |
 | `make synth`, `make equiv` | Synthesis at the SS corner and its proof against the RTL |
 | `make tb`, `make xcheck` | The twelve bench runs, and the four-state check after reset |
@@ -156,6 +173,9 @@ results kept apart from the checkout.
 | `make handoff` | GDS, LEF, a timing model per corner, netlist, SPEF, SDC and the kit set-up in `build/handoff/`, then their checks, the port arcs against release 1.2's among them |
 | `make floorplan-picture`, `make picture` | The floorplan and the routed layout as pictures |
 | `make credit_sweep` | Packet interval against crossbar latency (outside sign-off) |
+| `make bench-phase` | Every bench run on the RTL at 21 core periods around 1.111 ns and 21 around 1.000 ns, fabric clock fixed: each must pass and give the same figures in cycles (`BENCH_PHASE_TABLE=runs/bench_phase.txt` writes the committed table) |
+| `make test-queue-checks` | The latency run's queue-depth checks against releases moved off their place, each failing with its own message |
+| `make queue-mutants` | Eleven mutants of the queue, credit and `STATUS` lines on the latency, stray and same-bank runs, with this bench or the commit that `QUEUE_MUTANTS_BENCH` names (outside CI) |
 | `make latency-phase` | The bench's latency run on the RTL at core periods from 1.100 to 1.120 ns, with the queue peaks of its two passes (outside sign-off) |
 
 Stages are redone when the content of their inputs changes. The layout
