@@ -214,12 +214,11 @@ by their record in ``runs/``.
        still be queued when the drain ends, so new results wait behind them
        and an idle flag taken from the credit count alone would read idle.
      - minor
-     - No change to the design. ``STATUS.idle`` and the action path gate
-       already take the queue, the input and the store stages. The
-       specification states the delay after the drain.
-     - Specification text. ``test=core_reset`` resets the engine in
-       mid-traffic, but no run builds the case of 65 stale results still
-       queued when the drain ends.
+     - No change to the design. The case cannot occur: every result and
+       completion that arrives during the reset or the drain is dropped at
+       the input, so the queue is empty when the drain ends and
+       ``STATUS.idle`` reads 1 then. The specification states this.
+     - Specification text
    * - DR-21
      - With the queue full of marked entries a requested result can be
        dropped, so its table never completes and its credit is lost, and a

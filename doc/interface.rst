@@ -217,9 +217,11 @@ and has a free context. On a handshake the engine takes a free context (which
 one is its own choice), marks it valid, clears its scoreboard state and makes
 it the youngest context. ``dp_admit_valid`` pulses in the next cycle with the
 context and the tag, so the datapath can load the header vector into that
-context. A match request of the new context leaves at the earliest in the
-cycle after ``dp_admit_valid``, and two cycles later than that when no
-context was valid before, because the match path's clock is then stopped.
+context. Slot entries are read only while a context is valid, so a match
+request leaves in cycle ``N`` only if some context was valid in cycle
+``N - 3``. A new context's first request therefore leaves at the earliest
+in the cycle after ``dp_admit_valid``, and two cycles later in an engine
+that was empty.
 
 Issue
 ~~~~~
@@ -289,7 +291,13 @@ outstanding count is zero. The engine then pulses ``dp_retire_valid`` with
 the context and the packet's tag, within four cycles, and frees the context.
 When several contexts are done at once they retire one per cycle, in an
 order that the engine chooses (this build takes the lowest context first).
-The engine also chooses which free context to admit into. A program's length is its residence, from the
+The engine also chooses which free context to admit into. A context is
+valid from the cycle in which its ``dp_admit_valid`` is 1 to the cycle before
+its ``dp_retire_valid``, and can be admitted again from the cycle after its
+``dp_retire_valid``. ``STATUS`` and the result check of `Checks on the
+neighbours`_ take valid in this sense.
+
+A program's length is its residence, from the
 admission handshake to ``dp_retire_valid``. With 32 contexts the engine
 sustains one packet every 12 cycles for programs of up to 384 cycles of
 residence, and with 24 contexts up to 288 cycles, which includes about five cycles of the engine's own: one from
@@ -315,8 +323,9 @@ free-credit count drops on the edge that ends the cycle in which the request
 is valid at ``dp_match{p}_*``, one cycle after the pick, so a pick happens
 only in a cycle that starts with at least four free credits by that count,
 which covers the picks of the cycle before. At most 131 matches are ever in
-flight, the engine's own results fill at most 125 of the queue's 128
-entries, and the crossbar is never stalled.
+flight, the engine's own results fill at most 126 of the queue's 128
+entries (125 when every result comes at least one cycle after its request),
+and the crossbar is never stalled.
 
 A program that needs one match a cycle, such as 12 independent tables at
 one packet every 12 cycles, keeps that rate at every crossbar latency up to
@@ -331,13 +340,16 @@ The crossbar pulses ``mx_frame_start`` in cycle ``S`` once in every frame.
 The match requests of frame cycle 0 of that frame are valid at
 ``dp_match{0,1}_*`` in cycle ``S + 4``, those of frame cycle ``f`` in cycle
 ``S + 4 + f``. After a core reset and after ``CTRL.enable`` rises, nothing
-issues until the first ``mx_frame_start``. Once aligned, the engine expects
-``mx_frame_start`` exactly every ``FRAME_LENGTH`` cycles:
+issues until the first ``mx_frame_start``. While ``CTRL.enable`` is 0,
+``mx_frame_start`` is ignored: ``STATUS.aligned`` reads 0 and neither frame
+bit is set. The pulse is registered, so a pulse in the cycle before the
+enable takes effect already counts. That is the cycle before
+``pd_admit_ready`` rises when a context is free. Once aligned, the engine
+expects ``mx_frame_start`` exactly every ``FRAME_LENGTH`` cycles:
 
 * A pulse in any other cycle sets ``ERROR.frame_misaligned`` and realigns
-  the frame to the new pulse. Slot entries already read under the old
-  alignment are dropped, so no request of the old alignment leaves after
-  cycle ``S + 3``.
+  the frame to the new pulse. Requests picked from slot entries read
+  before the pulse was registered still leave, up to cycle ``S + 3``.
 * A frame whose pulse is missing sets ``ERROR.frame_missing``. The engine
   keeps its alignment and goes on issuing.
 
@@ -487,8 +499,8 @@ positions and reserved bits return 0.
      - ``FRAME_LENGTH``
      - RW, program
      - 32
-     - Bits 5:0, the frame length in cycles, 1 to 32. A write of 0 or
-       above 32 gets an ERROR response.
+     - Bits 5:0, the frame length in cycles, 1 to 32. A write whose 32-bit
+       value is 0 or above 32 gets an ERROR response.
    * - ``0x0010``
      - ``TABLE_MASK_LO``
      - RW, program
@@ -609,8 +621,19 @@ AHB timing
 
 A transfer is accepted in its address phase (``HREADYOUT`` is 1 then). The
 data phase holds ``HREADYOUT`` at 0 while the command crosses to the core and
-the response crosses back, about 8 to 10 ``fabric_clk`` cycles. An ERROR
-response takes the usual two cycles.
+the response crosses back, each through a two-register synchronizer. At the
+rated clocks, and counted in ``fabric_clk`` cycles up to and including the
+one in which ``HREADYOUT`` is 1 again, an OKAY data phase takes 6 cycles on
+an idle bus and at most 12
+after another transfer or after a bus reset, because each request waits
+until the synchronized acknowledge of the one before has been low for four
+``fabric_clk`` cycles. A transfer whose address phase meets the last cycle
+of the one before takes 11 cycles, or 12 where the acknowledge falls just
+after a ``fabric_clk`` edge, and the first transfer after ``ahb_hresetn``
+takes 9 to 12 (:ref:`spec-bus-reset`). An ERROR response from the core ends
+with the usual two cycles and so takes one cycle more than OKAY. An ERROR
+response of the slave itself (a size or alignment fault) takes just the two
+cycles.
 
 Meetings on one resource
 ------------------------
@@ -641,5 +664,6 @@ Meetings on one resource
        ``dp_retire_valid`` is driven.
    * - Access in the first cycle after ``ahb_hresetn`` rises
      - Taken, and completed after the held request clears.
-   * - Admission in the first cycle after the drain
-     - ``pd_admit_ready`` rises in that cycle; the handshake is taken.
+   * - AHB access that reaches the core in the first cycle after the drain
+     - Taken. ``pd_admit_ready`` stays 0 until software sets
+       ``CTRL.enable`` again, since the core reset cleared it.

@@ -387,14 +387,17 @@ first two rows of the table. An acknowledge that is already high at the
 reset falls within three core cycles and holds the count at zero only until
 it has passed the synchronizer.
 
-The wait makes the first transfer after a cut three to five fabric cycles
-longer. ``test=ahb_reset`` cuts descriptor and action reads and slot writes
-with a reset of one fabric cycle on every edge from the request edge to past
+The wait makes the first transfer after a cut longer than one on an idle
+bus, up to the bound that :doc:`interface` gives (AHB timing).
+``test=ahb_reset`` cuts descriptor and action reads and slot writes with a
+reset of one fabric cycle on every edge from the request edge to past
 the end of the transfer, at four phases of ``fabric_clk`` a quarter of a core
 period apart, and drives the next transfer's address phase on the first edge
 after the reset. Every next read returns its own word, and every next write
 reads back. The next data phase takes 9 to 11 fabric cycles, against 6 on an
-idle bus.
+idle bus. The 12 cycles of the bound need the acknowledge to fall within
+3 ps after a fabric edge (three core cycles less one fabric cycle), a phase
+that these runs do not reach.
 
 .. _spec-clock-gates:
 
@@ -1577,14 +1580,9 @@ Only results that break the crossbar's contract can fill the queue:
 Software recovers from each of these by a core reset once the ``ERROR`` bit
 is seen.
 
-After a core reset, results of requests from before it still arrive, marked,
-up to 100 cycles after the last request, and they wait in the queue like
-any other. At up to two a cycle against one read, up to about 65 of them can
-still be queued when the drain ends at cycle 128, so the first results of
-new packets can wait up to about 37 cycles behind them. They hold no credit,
-and the queue holds at most about 64 entries in this overlap.
-``STATUS.idle`` needs the queue, the input stage and the store stages empty
-as well as all 131 credits free, so it stays low while they are read.
+Every result and completion that arrives during a core reset or the drain
+after it is dropped at the input, so the queue is empty when the drain ends
+and ``STATUS.idle`` reads 1 then.
 
 .. _spec-queue-runs:
 
@@ -1616,8 +1614,8 @@ meets held results:
 * Fixed: from the cycle in which the last credit goes out until results
   return, the engine has no output and nothing in it changes but its frame
   cycle. A read has no effect on the core, its free-credit field is the
-  count of one core cycle inside the transfer, and its data phase takes
-  about 8 to 10 ``fabric_clk`` cycles (:doc:`interface`, AHB timing).
+  count of one core cycle inside the transfer, and its data phase takes as
+  long as :doc:`interface` gives (AHB timing).
 * Free: the core cycle in which the read ends. The command and its response
   each cross a two-register synchronizer, so the end of the read moves by a
   core cycle with the phase of the two clocks. A release tied to the end of
