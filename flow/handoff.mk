@@ -115,9 +115,32 @@ $(HANDOFF_DIR)/README.txt: $(HANDOFF_VIEWS)
 	} >$@
 	@echo "handoff: wrote $@"
 
+# The register that the port budgets count from and its clock insertion at each
+# corner, measured in a session set up as the one that writes that corner's model.
+# The check and the integration notes take the committed table; write it anew with
+# make clock-reference CLOCK_REFERENCE_OUT=$(CLOCK_REFERENCE) once the views are built.
+CLOCK_REFERENCE := runs/release_2_0_clock_reference.csv
+CLOCK_REFERENCE_OUT ?= $(HANDOFF_WORK)/clock_reference.csv
+
+.PHONY: clock-reference
+clock-reference: $(HANDOFF_MODELS) $(HANDOFF_WORK)/views.sdc
+	@for corner in $(HANDOFF_CORNERS); do \
+	    echo "clock-reference: $$corner"; \
+	    case $$corner in SS) spef=$(call handoff_spef,SS) ;; TT) spef=$(call handoff_spef,TT) ;; FF) spef=$(call handoff_spef,FF) ;; esac; \
+	    $(LAYOUT_ENV) CLOCK_REFERENCE_CORNER=$$corner CLOCK_REFERENCE_ODB=$(HANDOFF_ODB) CLOCK_REFERENCE_SPEF=$$spef \
+	        CLOCK_REFERENCE_SDC=$(HANDOFF_WORK)/views.sdc CLOCK_REFERENCE_OUT=$(HANDOFF_WORK)/clock_reference_$$corner.txt \
+	        $(PNR) -log $(HANDOFF_WORK)/clock_reference_$$corner.log scripts/clock_reference.tcl >/dev/null 2>&1 \
+	        || { grep -E 'rror' $(HANDOFF_WORK)/clock_reference_$$corner.log | tail -5; \
+	             echo "clock-reference: $$corner failed, see $(HANDOFF_WORK)/clock_reference_$$corner.log"; exit 1; }; \
+	done
+	@commit=$$(git rev-parse --short HEAD); git diff --quiet HEAD -- || commit="$$commit, with uncommitted changes"; \
+	python3 scripts/clock_reference.py write $(HANDOFF_DIR) $(HANDOFF_WORK)/clock_reference_CORNER.txt $(CLOCK_REFERENCE_OUT) \
+	    --sdc $(HANDOFF_WORK)/views.sdc \
+	    --source "the views of the layout with final DEF $$(sha256sum $(LAYOUT_DIR)/final.def | cut -c1-16), commit $$commit"
+
 # Check the views: the text views, then the GDS against the abstract
 HANDOFF_CHECK_DEF ?= $(LAYOUT_DIR)/final.def
-handoff_check_text = python3 scripts/check_handoff.py $(1) --def $(HANDOFF_CHECK_DEF)
+handoff_check_text = python3 scripts/check_handoff.py $(1) --def $(HANDOFF_CHECK_DEF) --clock-reference $(CLOCK_REFERENCE)
 handoff_check_gds = $(KLAYOUT) -b -r scripts/check_handoff_gds.py -rd folder=$(1) -rd platform=$(FLOW_HOME)/platforms/asap7
 
 # The timing models' port arcs against release 1.2's, read from its views into a

@@ -3,6 +3,7 @@
 
 import argparse
 import bisect
+import csv
 import fnmatch
 import re
 import sys
@@ -43,6 +44,12 @@ PORT_CLOCKS = [
 BUDGET_PREFIXES = ("dp_*", "mx_*", "pd_*", "ahb_*")
 ASYNCHRONOUS = ("core_rst_n", "scan_en")
 OUTPUT_LOAD_FF = 4.0
+
+# The table of the register that the port budgets count from, written by
+# scripts/clock_reference.py, and how near its models' tree paths must be
+REFERENCE_FIELDS = ("corner", "clock", "register", "early_ps", "late_ps", "reference_ps",
+                    "model_shortest_ps", "model_longest_ps")
+REFERENCE_TREE_TOLERANCE_PS = 0.05
 
 
 def say(text):
@@ -432,9 +439,29 @@ def load_limits(path):
     return periods, budgets
 
 
-def check_liberty(folder, ports, used, limits):
+def load_clock_reference(path):
+    """The rows of the clock reference table by (corner, clock)."""
+    rows = {}
+    with open(path) as table:
+        lines = [line for line in table if not line.startswith("#")]
+    for row in csv.DictReader(lines):
+        if tuple(row) != REFERENCE_FIELDS:
+            raise ValueError(f"{path} has the columns {list(row)}, not {list(REFERENCE_FIELDS)}")
+        key = (row["corner"], row["clock"])
+        if key in rows:
+            raise ValueError(f"{path} gives {key} twice")
+        rows[key] = {name: row[name] if name in ("corner", "clock", "register") else float(row[name])
+                     for name in REFERENCE_FIELDS}
+    missing = [(corner, clock) for corner in CORNERS for clock in CLOCKS if (corner, clock) not in rows]
+    if missing:
+        raise ValueError(f"{path} gives no row for {missing}")
+    return rows
+
+
+def check_liberty(folder, ports, used, limits, reference_table):
     failures = []
     periods, budgets = load_limits(limits)
+    references = load_clock_reference(reference_table)
     for clock, (period, uncertainty) in periods.items():
         say(f"timing models: {clock} period {period:.0f} ps less {uncertainty:.0f} ps setup uncertainty")
     worst_delay = {}
@@ -469,12 +496,25 @@ def check_liberty(folder, ports, used, limits):
                 min_period[corner, clock] = max(periods_found)
             tree = {arc["type"]: arc_value(arc, ("cell_rise",), {}) for arc in pin["arcs"]
                     if arc["type"] in ("min_clock_tree_path", "max_clock_tree_path")}
-            if len(tree) == 2 and None not in tree.values():
-                latency[clock] = (tree["min_clock_tree_path"] + tree["max_clock_tree_path"]) / 2
-                say(f"{name}: {clock} tree {tree['min_clock_tree_path']:.1f} to "
-                    f"{tree['max_clock_tree_path']:.1f} ps at the port, {latency[clock]:.1f} ps midway")
-            else:
+            if len(tree) != 2 or None in tree.values():
                 failures.append(f"{name} gives {clock} no clock tree delays")
+                continue
+            # The budgets count from the reference register's clock arrival, which the
+            # table gives for the layout whose models have these tree paths
+            reference = references[corner, clock]
+            say(f"{name}: {clock} tree {tree['min_clock_tree_path']:.1f} to "
+                f"{tree['max_clock_tree_path']:.1f} ps at the port; the budgets count from "
+                f"{reference['register']} at {reference['reference_ps']:.1f} ps")
+            moved = [(kind, tree[f"{kind}_clock_tree_path"], reference[f"model_{word}_ps"])
+                     for kind, word in (("min", "shortest"), ("max", "longest"))
+                     if abs(tree[f"{kind}_clock_tree_path"] - reference[f"model_{word}_ps"]) > REFERENCE_TREE_TOLERANCE_PS]
+            if moved:
+                failures.append(f"{name}: the clock reference table {reference_table} belongs to another layout: "
+                                + ", ".join(f"its {clock} {kind} tree path is {in_table:.3f} ps, "
+                                            f"the model's {in_model:.3f} ps" for kind, in_model, in_table in moved)
+                                + "; write it again with make clock-reference")
+                continue
+            latency[clock] = reference["reference_ps"]
 
         # Check that every arc of a port is timed from that port's clock
         unclocked = []
@@ -534,8 +574,10 @@ def check_liberty(folder, ports, used, limits):
         for (prefix, direction), (at_port, at_tree, port, delay, budget) in sorted(margins.items()):
             what = "setup" if direction == "input" else "clock to output"
             say(f"{name}: {prefix} {direction}s, worst margin {at_port:.1f} ps from the clock port, "
-                f"{at_tree:.1f} ps from the midway tree delay, at {port} ({what} {delay:.1f} ps, budget {budget:.0f} ps)")
-            # Judge the budget from the mean register clock arrival, as the integration notes count it
+                f"{at_tree:.1f} ps from the reference register, at {port} ({what} {delay:.1f} ps, "
+                f"budget {budget:.0f} ps)")
+            # Judge the budget from the clock arrival at the register nearest the mean,
+            # which the budgets count from, as the integration notes count it
             if corner == "SS" and at_tree < 0:
                 failures.append(f"{name}: {port} misses its {budget:.0f} ps budget by {-at_tree:.1f} ps")
         for prefix in BUDGET_PREFIXES:
@@ -587,6 +629,8 @@ def main():
     parser.add_argument("folder", help="folder of the hand-off views")
     parser.add_argument("--def", dest="die_def", required=True, help="final DEF of the layout, for the die")
     parser.add_argument("--limits", default="signoff/issue_engine.limits.toml", help="limits with the port budgets")
+    parser.add_argument("--clock-reference", default="runs/release_2_0_clock_reference.csv",
+                        help="table of the register that the port budgets count from (scripts/clock_reference.py)")
     args = parser.parse_args()
     folder = Path(args.folder)
     failures = []
@@ -594,7 +638,7 @@ def main():
     # Check every file is there
     names = [f"{TOP}.gds", f"{TOP}.lef", f"{TOP}.v", f"{TOP}.spef", f"{TOP}.sdc", "kit.sh", "README.txt"]
     names += [f"{TOP}_{corner}.lib" for corner in CORNERS]
-    for name in names + [args.die_def, args.limits]:
+    for name in names + [args.die_def, args.limits, args.clock_reference]:
         path = folder / name if name in names else Path(name)
         if not path.is_file() or path.stat().st_size == 0:
             failures.append(f"{path} is missing or empty")
@@ -610,8 +654,8 @@ def main():
         ports, used, found = check_netlist(folder)
         failures += found
         failures += check_lef(folder, ports, Path(args.die_def))
-        failures += check_liberty(folder, ports, used, Path(args.limits))
-    except (ValueError, KeyError, IndexError) as error:
+        failures += check_liberty(folder, ports, used, Path(args.limits), Path(args.clock_reference))
+    except (ValueError, KeyError, IndexError, csv.Error) as error:
         failures.append(f"a view could not be read: {error!r}")
     failures += check_withdrawn(folder, [name for name in names if name not in ("kit.sh", "README.txt")])
 
