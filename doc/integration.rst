@@ -88,53 +88,60 @@ Clocks
 
 In scan shift both clocks run at 10 ns (100 MHz) with ``scan_en`` at 1.
 
-The block's clock trees start at its clock pins. Their insertion delay, from
-the pin to the registers' clock pins, is given below from the timing models
-of release 2.0's release build (their shortest and longest clock tree
-paths). Balance the chip's tree to the middle of each range, since the port
-budgets count from the mean register arrival. The SRAMs' clock pins hang on
-the register tree's leaf level. In release 2.0 every coarse clock gate
-stands two cells below ``core_clk`` (:ref:`spec-clock-tree`).
+The block's clock trees start at its clock pins. The table gives their
+insertion delay, from the pin to the registers' clock pins, at each corner
+of release 2.0's release build. The shortest and longest are the timing
+models' clock tree paths. The port budgets count from the register nearest
+the mean clock arrival (the reference register), and the last column gives
+its insertion on the models' basis, midway between its early and late
+arrival with the constraints' 5% derates taken out, as the models give their
+tree paths. Balance the chip's tree to the reference register's insertion
+delay, not to the middle of the range, which lies 30.1 ps earlier for
+``core_clk`` at SS. Each corner has its own reference register, the one
+nearest that corner's mean (``runs/release_2_0_clock_reference.csv`` names
+them). The SRAMs' clock pins hang on the register tree's leaf level, and
+the shortest path ends at one of them. In release 2.0 every coarse clock
+gate stands two cells below ``core_clk`` (:ref:`spec-clock-tree`).
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 20 20 20 20
+   :widths: 20 14 20 20 26
 
    * - Clock
      - Corner
      - Shortest (ps)
      - Longest (ps)
-     - Middle (ps)
+     - Reference register (ps)
    * - ``core_clk``
      - SS
-     - 242.8
-     - 430.6
-     - 336.7
+     - 247.5
+     - 434.8
+     - 371.3
    * - ``core_clk``
      - TT
-     - 187.5
-     - 321.3
-     - 254.4
+     - 191.8
+     - 332.0
+     - 279.9
    * - ``core_clk``
      - FF
-     - 155.6
-     - 269.5
-     - 212.5
+     - 159.6
+     - 280.9
+     - 227.0
    * - ``fabric_clk``
      - SS
-     - 111.0
-     - 128.5
-     - 119.7
+     - 97.7
+     - 129.0
+     - 119.4
    * - ``fabric_clk``
      - TT
-     - 79.3
-     - 93.6
-     - 86.5
+     - 72.0
+     - 94.0
+     - 87.2
    * - ``fabric_clk``
      - FF
-     - 61.8
-     - 73.7
-     - 67.7
+     - 57.6
+     - 74.2
+     - 68.9
 
 Resets
 ------
@@ -203,16 +210,17 @@ Port timing
 
 The budgets below are the delay outside the block. For an input it runs from
 the clock edge to the block's pin, and for an output from the pin to the
-capture at the neighbour, setup included. Both are counted from the mean
-clock arrival at the block's port registers. When you build the chip's clock
-tree, either balance the neighbours' registers to that arrival or take the
-difference out of the budget. The minimum delay outside is 0. The block's
+capture at the neighbour, setup included. Both are counted from the clock
+arrival at the reference register (`Clocks`_). When you build the chip's
+clock tree, either balance the neighbours' registers to that arrival or take
+the difference out of the budget. The minimum delay outside is 0. The block's
 port paths were repaired with 6 ps more hold than that, so that a chip whose
 flat timing reads port hold a few ps worse than the block alone still
 meets it. The timing models count their clock-to-output and setup figures
-from the clock pin, so subtract the middle insertion delay above before
-comparing them with these budgets. ``make check-handoff`` does this for
-every port at SS.
+from the clock pin, so subtract the reference register's insertion delay
+above from the arcs before comparing them with these budgets. ``make
+check-handoff`` does this for every port at SS, with the figures of
+``runs/release_2_0_clock_reference.csv``.
 
 .. list-table::
    :header-rows: 1
@@ -410,7 +418,8 @@ What the chip must redo:
 * every mask layer, base layers, metal and vias alike, since every cell
   and wire is new;
 * timing with release 2.0's three models, SPEF and netlist, and the
-  chip's clock tree balanced to the new middle insertion delays above;
+  chip's clock tree balanced to the reference registers' insertion delays
+  above;
 * its own IR and power analysis with the new figures below.
 
 Port arcs against release 1.2

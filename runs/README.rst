@@ -312,6 +312,15 @@ area, with the core at 44,125 um2 since the outline was frozen.
      - not recorded
      - pass
      - 11,154
+   * - Layout P's views and the reference register of the port budgets, ``clock_reference.rst``
+     - 90f65eb, table at f0418b2
+     - clean checkout, release 1.2 rebuilt, release 2.0 to GDS (P's final DEF byte for byte), whole sign-off (SIGNOFF PASS, 31 passed), project scripts, hand-off views, clock reference table and hand-off check
+     - +61.6
+     - 0
+     - +7.8
+     - not recorded
+     - pass
+     - 11,154
 
 From layout J on, the overflow column gives the area of the gcells that the
 global router's congestion report lists after its last repair, as a share of
@@ -327,4 +336,5 @@ run at core periods around 1.111 and 1.000 ns, from ``make bench-phase``),
 latency-phase``), ``bench_mutants.rst`` (the old and the new bench on
 sign-off's mutant draws and on the queue mutants) and
 ``bench_mutants_kills.txt`` (every drawn mutant with both verdicts, from
-``scripts/mutant_kills.py``).
+``scripts/mutant_kills.py``) and ``ahb_data_phase.rst`` (the AHB data phase
+lengths that the handshake gives, against the bench's own report lines).

@@ -117,6 +117,19 @@ committed figures among them. In P's build, `make release-1.0` rebuilt release
 releases 1.2 and 1.1 byte for byte. Local CI passed its 17 steps with an
 empty HOME for commit f7cc499 in 18.9 minutes, beside the release run.
 
+The documents were corrected after that run without a change to the RTL
+or the layout. The integration notes now give, for each corner, the clock
+insertion of the register that the port budgets count from, measured on
+layout P's views on the models' basis (371.3 ps for `core_clk` at SS,
+30.1 ps after the middle of the models' range that they gave before), and
+`make check-handoff` judges the budgets from it. A fresh checkout of
+90f65eb rebuilt P's final DEF byte for byte with `make -j2 signoff`, which
+ended `SIGNOFF PASS issue_engine: 31 passed`, and built P's views; brought
+to f0418b2, it wrote the table and passed `make check-handoff`
+([runs/clock_reference.rst](runs/clock_reference.rst)). The interface's AHB
+data phase lengths were derived again from the handshake
+([runs/ahb_data_phase.rst](runs/ahb_data_phase.rst)).
+
 These items stay open or listed:
 
 - **Free-running trunk.** 79 buffers above the coarse gates, against 62
@@ -144,6 +157,14 @@ These items stay open or listed:
   empty cells, which the chip fills from the memory release.
 - **Views in a chip.** The abstract and the timing models passed the
   project's checks, but no chip has placed, routed or timed them yet.
+- **Bench gaps found by reading.** The reference model judges a
+  `FRAME_LENGTH` write by bits 5:0, where the RTL and the interface judge
+  the 32-bit value, so a write such as `0x41` would be expected OKAY and
+  answered ERROR; no run writes such a value. The bench fails an OKAY AHB
+  data phase only above 15 cycles, not above the interface's 12, leaves
+  the first transfer after a bus reset out of that check and does not time
+  ERROR data phases, and no run reaches the 12-cycle case at the rated
+  clocks ([runs/ahb_data_phase.rst](runs/ahb_data_phase.rst)).
 
 ## Building
 
@@ -170,7 +191,8 @@ results kept apart from the checkout.
 | `make spare-map`, `make test-spare-map` | The spare cells by unit and place, with their checks, and those checks failing on spoiled layouts |
 | `make spare-leakage` | The spares' leakage against the block's at SS |
 | `make signoff` | Everything from a clean checkout: synthesis, release 1.2's layout, release 2.0's layout to GDS, then the whole sign-off run and the project's own scripts (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
-| `make handoff` | GDS, LEF, a timing model per corner, netlist, SPEF, SDC and the kit set-up in `build/handoff/`, then their checks, the port arcs against release 1.2's among them |
+| `make handoff` | GDS, LEF, a timing model per corner, netlist, SPEF, SDC and the kit set-up in `build/handoff/`, then their checks, the port arcs against release 1.2's and the budgets from the reference register among them |
+| `make clock-reference` | The register that the port budgets count from at each corner and its clock insertion on the models' basis, from the built views (`CLOCK_REFERENCE_OUT=runs/release_2_0_clock_reference.csv` writes the committed table) |
 | `make floorplan-picture`, `make picture` | The floorplan and the routed layout as pictures |
 | `make credit_sweep` | Packet interval against crossbar latency (outside sign-off) |
 | `make bench-phase` | Every bench run on the RTL at 21 core periods around 1.111 ns and 21 around 1.000 ns, fabric clock fixed: each must pass and give the same figures in cycles (`BENCH_PHASE_TABLE=runs/bench_phase.txt` writes the committed table) |
