@@ -100,7 +100,7 @@ delay, not to the middle of the range, which lies 30.1 ps earlier for
 ``core_clk`` at SS. Each corner has its own reference register, the one
 nearest that corner's mean (``runs/release_2_0_clock_reference.csv`` names
 them). The SRAMs' clock pins hang on the register tree's leaf level, and
-the shortest path ends at one of them. In release 2.0 every coarse clock
+at SS the shortest path ends at one of them. In release 2.0 every coarse clock
 gate stands two cells below ``core_clk`` (:ref:`spec-clock-tree`).
 
 .. list-table::

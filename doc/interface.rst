@@ -624,10 +624,9 @@ data phase holds ``HREADYOUT`` at 0 while the command crosses to the core and
 the response crosses back, each through a two-register synchronizer. At the
 rated clocks, and counted in ``fabric_clk`` cycles up to and including the
 one in which ``HREADYOUT`` is 1 again, an OKAY data phase takes 6 cycles on
-an idle bus and at most 12
-after another transfer or after a bus reset, because each request waits
-until the synchronized acknowledge of the one before has been low for four
-``fabric_clk`` cycles. A transfer whose address phase meets the last cycle
+an idle bus and at most 12 after another transfer or after a bus reset,
+because each request waits until the synchronized acknowledge of the one
+before has been low for four ``fabric_clk`` cycles. A transfer whose address phase meets the last cycle
 of the one before takes 11 cycles, or 12 where the acknowledge falls just
 after a ``fabric_clk`` edge, and the first transfer after ``ahb_hresetn``
 takes 9 to 12 (:ref:`spec-bus-reset`). An ERROR response from the core ends

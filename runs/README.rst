@@ -321,6 +321,15 @@ area, with the core at 44,125 um2 since the outline was frozen.
      - not recorded
      - pass
      - 11,154
+   * - Layout P with the corrected documents and hand-off check, ``clock_reference.rst``
+     - 467bff8
+     - clean checkout, release 1.2 rebuilt, release 2.0 to GDS (P's final DEF byte for byte), whole sign-off (SIGNOFF PASS, 31 passed, ``record`` and ``frozen`` among them), project scripts, hand-off views and every view check, spoiled views
+     - +61.6
+     - 0
+     - +7.8
+     - not recorded
+     - pass
+     - 11,154
 
 From layout J on, the overflow column gives the area of the gcells that the
 global router's congestion report lists after its last repair, as a share of

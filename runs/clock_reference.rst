@@ -147,6 +147,10 @@ ten project scripts passing) and ``make handoff``. The same checkout,
 brought to f0418b2, wrote the committed table with ``make clock-reference
 CLOCK_REFERENCE_OUT=runs/release_2_0_clock_reference.csv`` without
 rebuilding a view, then passed ``make check-handoff`` and ``make
-test-check-handoff`` (11 of 11 spoiled copies failing as they must). Not
-done: timing a chip that balances to these figures, which no chip here
-does yet.
+test-check-handoff`` (11 of 11 spoiled copies failing as they must). A
+fresh checkout of 467bff8, which commits the table, did the same from an
+empty build folder: ``make -j2 signoff`` (P's final DEF, ``SIGNOFF PASS
+issue_engine: 31 passed``), then ``make handoff`` with every view check
+passing and the same reference registers and figures, and ``make
+test-check-handoff`` (``runs/release_2_0_handoff_signoff.txt``). Not done:
+timing a chip that balances to these figures, which no chip here does yet.

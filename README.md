@@ -122,13 +122,19 @@ or the layout. The integration notes now give, for each corner, the clock
 insertion of the register that the port budgets count from, measured on
 layout P's views on the models' basis (371.3 ps for `core_clk` at SS,
 30.1 ps after the middle of the models' range that they gave before), and
-`make check-handoff` judges the budgets from it. A fresh checkout of
-90f65eb rebuilt P's final DEF byte for byte with `make -j2 signoff`, which
-ended `SIGNOFF PASS issue_engine: 31 passed`, and built P's views; brought
-to f0418b2, it wrote the table and passed `make check-handoff`
+`make check-handoff` judges the budgets from it
 ([runs/clock_reference.rst](runs/clock_reference.rst)). The interface's AHB
 data phase lengths were derived again from the handshake
-([runs/ahb_data_phase.rst](runs/ahb_data_phase.rst)).
+([runs/ahb_data_phase.rst](runs/ahb_data_phase.rst)), and the bench's
+comment and failure message on that length changed with them. `make -j2
+signoff` in a fresh checkout of 467bff8, which holds these changes, rebuilt
+P's final DEF byte for byte and ended `SIGNOFF PASS issue_engine: 31
+passed; not applicable: antenna, levels, faults`, with the ten project
+scripts, `make handoff` (every view check, the budgets from the committed
+reference table among them) and `make test-check-handoff` (11 of 11 spoiled
+copies failing) passing
+([runs/release_2_0_handoff_signoff.txt](runs/release_2_0_handoff_signoff.txt)).
+Local CI passed its 19 steps with an empty HOME for 467bff8 in 8.7 minutes.
 
 These items stay open or listed:
 
