@@ -626,13 +626,17 @@ rated clocks, and counted in ``fabric_clk`` cycles up to and including the
 one in which ``HREADYOUT`` is 1 again, an OKAY data phase takes 6 cycles on
 an idle bus and at most 12 after another transfer or after a bus reset,
 because each request waits until the synchronized acknowledge of the one
-before has been low for four ``fabric_clk`` cycles. A transfer whose address phase meets the last cycle
-of the one before takes 11 cycles, or 12 where the acknowledge falls just
-after a ``fabric_clk`` edge, and the first transfer after ``ahb_hresetn``
-takes 9 to 12 (:ref:`spec-bus-reset`). An ERROR response from the core ends
-with the usual two cycles and so takes one cycle more than OKAY. An ERROR
-response of the slave itself (a size or alignment fault) takes just the two
-cycles.
+before has been low for four ``fabric_clk`` cycles. A transfer whose address
+phase meets the last cycle of the one before takes 11 cycles (10 when the one
+before ended in an ERROR from the core), or one more where the acknowledge
+falls just after a ``fabric_clk`` edge, and the first transfer after
+``ahb_hresetn`` takes 9 to 12 (:ref:`spec-bus-reset`). The slave withdraws
+its request in the cycle after the synchronized acknowledge arrives, which is
+the last cycle of an OKAY response and the first of an ERROR response, so
+after an ERROR the wait ends a cycle sooner in the next data phase. An ERROR
+response from the core ends with the usual two cycles and so takes one cycle
+more than OKAY. An ERROR response of the slave itself (a size or alignment
+fault) takes just the two cycles.
 
 Meetings on one resource
 ------------------------

@@ -345,5 +345,7 @@ run at core periods around 1.111 and 1.000 ns, from ``make bench-phase``),
 latency-phase``), ``bench_mutants.rst`` (the old and the new bench on
 sign-off's mutant draws and on the queue mutants) and
 ``bench_mutants_kills.txt`` (every drawn mutant with both verdicts, from
-``scripts/mutant_kills.py``) and ``ahb_data_phase.rst`` (the AHB data phase
-lengths that the handshake gives, against the bench's own report lines).
+``scripts/mutant_kills.py``), ``ahb_data_phase.rst`` (the AHB data phase
+lengths that the handshake gives, against the bench's own report lines) and
+``ahb_after_error.rst`` (the data phase of a transfer that meets the last
+cycle of an ERROR from the core).

@@ -136,6 +136,12 @@ copies failing) passing
 ([runs/release_2_0_handoff_signoff.txt](runs/release_2_0_handoff_signoff.txt)).
 Local CI passed its 19 steps with an empty HOME for 467bff8 in 8.7 minutes.
 
+A later change, again to the documents alone, gives in the interface the
+shorter data phase of a transfer that meets the last cycle of an ERROR from
+the core: 10 cycles, where one after an OKAY takes 11. The sign-off figures
+above still stand for the RTL and layout of this commit
+([runs/ahb_after_error.rst](runs/ahb_after_error.rst)).
+
 These items stay open or listed:
 
 - **Free-running trunk.** 79 buffers above the coarse gates, against 62
